@@ -1,0 +1,326 @@
+Kenmare-FRX receive path
+========================
+
+Kenmare-FRX is the receive path of one CXL 3 x16 port. It takes sixteen lanes of 64 bits per
+``rx_pclk`` cycle from the PHY, aligns the lanes in sixteen deskew RAMs, rebuilds each 256-byte
+flit as an even and an odd 128-byte half in ``core_clk``, and hands the halves to the ARB/MUX.
+The even half leaves as soon as its own CRC passes. The odd half follows with the flit's verdict
+once FEC and the odd-half CRC are done. When FEC changes a byte that has already left, the block
+kills that half, NAKs the flit, and parks later flits in a 64-flit hold buffer until the replay
+arrives, so the ARB/MUX still receives every flit once and in order.
+
+The block is one flat level named ``frx``, built in ASAP7 for 1.0 GHz. This document is its
+specification. The ports and registers are specified for verification in *Kenmare-FRX interface*.
+
+Clocks and modes
+----------------
+
+===========  =======  ============================  ==================================================
+Clock        Period   Source                        Logic
+===========  =======  ============================  ==================================================
+core_clk     1.0 ns   controller PLL                deskew read, datapath, hold buffer, east ports
+rx_pclk      1.0 ns   PHY, asynchronous             PIPE input, lane map, deskew write
+apb_clk      10 ns    asynchronous                  APB registers
+scan_clk     10 ns    test pin, mode shift only     every flip-flop in mode shift
+===========  =======  ============================  ==================================================
+
+``rx_pclk`` may run up to 300 ppm faster or slower than ``core_clk``. Each functional clock
+passes a test clock mux that selects ``scan_clk`` while ``test_mode`` is 1. The block has two
+modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1 and only
+``scan_clk`` runs.
+
+Resets
+------
+
+Each clock domain has its own active-low reset: ``core_rst_n``, ``rx_rst_n`` and ``apb_rst_n``.
+A reset is asserted asynchronously and released through a three-flop reset synchronizer in its
+domain. Control registers take the synchronized reset synchronously, because the ASAP7 scan
+flip-flops have no asynchronous reset. Datapath registers have no reset. While ``test_mode`` is 1
+the synchronized resets are held inactive.
+
+Every reset is also seen, through its own synchronizer, by the domains that depend on it.
+
+==============  ==========  ============================================================================
+Reset           Minimum     Effect
+==============  ==========  ============================================================================
+rx_rst_n        20 ns       Clears the lane map pipeline and every write pointer, and returns every lane
+                            to the search for a SKP ordered set. ``core_clk`` sees it and flushes the
+                            deskew read side. Flits in flight in the core are finished normally. Flits
+                            lost at the input are recovered by NAK once traffic returns.
+core_rst_n      20 ns       Clears the whole core: pipeline valid bits, hold buffer rows, sequence
+                            state, NAK state and counters. ``arb_valid`` and ``nak_valid`` are 0 while it
+                            is asserted. ``rx_pclk`` sees it and holds every lane in search with its
+                            write pointer at 0. After release the core starts a realignment.
+apb_rst_n       50 ns       Returns the APB registers to their reset values. The block then carries the
+                            reset configuration to ``core_clk`` once, which realigns the lanes if the lane
+                            map, reversal or SKP interval changed. ``apb_pready`` is 0 while it is asserted.
+==============  ==========  ============================================================================
+
+The minimum lengths cover three synchronizer stages in the slowest clock that must see the reset,
+with margin: 20 ns is ten cycles of ``core_clk`` and of ``rx_pclk``, and 50 ns is five cycles of
+``apb_clk``. After the core comes out of reset, the sequence state expects sequence number 0.
+
+Flit format
+-----------
+
+A flit is 256 bytes. The even half is flit bytes 0 to 127 and the odd half is bytes 128 to 255.
+Byte *n* of a half travels on logical lane *n* mod 16, so one PIPE word of lane *L* carries half
+bytes *L*, *L* + 16, ... *L* + 112, with half byte *L* + 16\ *k* in word bits 8\ *k* + 7 to 8\ *k*.
+The first word of a flit on every lane carries the even half and the second the odd half.
+
+===========  =========  =======================================================
+Half         Bytes      Content
+===========  =========  =======================================================
+even         0 - 1      flit header
+even         2 - 121    payload
+even         122 - 127  CRC over bytes 0 to 121
+odd          0 - 115    payload
+odd          116 - 121  CRC over bytes 0 to 115
+odd          122 - 127  FEC check bytes
+===========  =========  =======================================================
+
+The header is 16 bits, byte 0 in bits 7 to 0. Bits 9 to 0 are the sequence number, bit 10 is the
+replay flag, bit 11 is reserved and bits 15 to 12 are the flit type. The block reads only the
+sequence number. The flit type and replay flag reach the ARB/MUX in the data.
+
+CRC
+~~~
+
+Both halves carry a 48-bit CRC with the generator polynomial
+
+    G(x) = x^48 + the terms x^i for each set bit i of 0xF2A7_52E6_B439.
+
+The CRC starts from zero and has no final inversion. For the check, a half is read as the
+polynomial M(x) = sum of h\ :sub:`p` x\ :sup:`1023-p` over p = 0 to 1023, where h\ :sub:`p` is bit
+p mod 8 of half byte p div 8. A half passes when M(x) mod G(x) is zero. The sender fills check
+byte *m* (half byte 122 + *m*, or 116 + *m* in the odd half) so that bit *b* holds the coefficient
+of x\ :sup:`47-8m-b` of the message times x\ :sup:`48`, modulo G(x). The odd half is checked
+with its six FEC bytes forced to zero. That multiplies its remainder by x\ :sup:`48` mod G(x),
+which is zero exactly when the odd CRC matches, so both halves use the same check and no byte
+moves between lanes.
+
+FEC
+~~~
+
+The FEC works over GF(2\ :sup:`8`) with the primitive polynomial x\ :sup:`8` + x\ :sup:`4` +
+x\ :sup:`3` + x\ :sup:`2` + 1 and alpha = 0x02. Flit byte *n* belongs to interleave *j* = *n* mod 3
+at position *k* = *n* div 3. Interleave 0 has 86 positions and interleaves 1 and 2 have 85. Each
+interleave has two syndromes, S0 (the XOR of its bytes) and S1 (the XOR of each byte times
+alpha\ :sup:`k`). The six check bytes (flit bytes 250 to 255) make all six syndromes zero. They
+sit at positions 84 and 85 of interleave 0 (bytes 252 and 255) and 83 and 84 of interleaves 1 and
+2 (bytes 250, 253, 251 and 254). The sender computes them after both CRCs are in place.
+
+The decoder treats each interleave alone. With both syndromes zero the interleave has no error.
+With both nonzero, the error is at position *k* = (log S1 - log S0) mod 255 and its value is S0.
+It is corrected when *k* is a position of that interleave. Otherwise, or when exactly one syndrome
+is zero, the flit is uncorrectable. One byte error in each interleave is corrected, which covers a
+burst of up to three bytes.
+
+Lanes, SKP ordered sets and deskew
+----------------------------------
+
+A lane word equal to ``64'hAAAA_AAAA_AAAA_AAAA`` is a SKP word and ``64'hE1E1_E1E1_E1E1_E1E1``
+is a SKP end word. A SKP ordered set is zero or more SKP words followed by one end word, from one to
+eight words in all (five is normal at 64 GT/s). The link sends a set on every lane at the same flit
+boundary, after every SKP_INTERVAL flits. The interval is a register, 256 flits after reset and at
+least 16.
+
+The lane map first applies the lane map and reversal. Logical lane *L* takes physical lane
+*P* = MAP[*L*], or 15 - MAP[*L*] when reversal is on. The map is a registered 16-way crossbar in
+``rx_pclk``.
+
+Each logical lane has a deskew FIFO, one two-clock 64-word RAM. Its write side searches for a SKP
+ordered set, treating any SKP or end word as the start of one. The first word after the end word is
+written to entry 0, so entry 0 of every lane holds the first word of the same flit. From then on the
+write side accepts a set only where the schedule puts one, after exactly 2 x SKP_INTERVAL data words
+since the previous set. A word elsewhere is data even if it matches a SKP pattern, so payload can
+never be taken for a SKP ordered set. A data word where a set is due, or a word inside a set that is
+neither a SKP nor an end word, is a schedule error. The lane then returns to search. Every SKP
+ordered set is dropped, and each lane records its write count at the end of each set.
+
+The read side reads all sixteen RAMs at one shared address. It reads an even half only in an even
+``core_clk`` cycle in which every lane's synchronized write pointer shows both words of the flit.
+The odd half follows in the next cycle. Even halves therefore always leave in even cycles, whatever
+the ppm offset between the clocks.
+
+Alignment is checked at every SKP ordered set. Once all sixteen lanes have reported the write count
+of a set, the read side compares the counts. The read side flushes every FIFO and realigns at the
+next SKP ordered set when
+
+* the counts differ,
+* a lane reports a schedule error,
+* a lane holds 56 or more unread words, which also covers a lane that fills before every lane has
+  started,
+* a lane-map, reversal or SKP interval change or a REALIGN request arrives from the registers, or
+* ``rx_rst_n`` or ``core_rst_n`` is asserted.
+
+A flush is a four-phase handshake between the read and write sides. The read side raises its
+request and clears its pointer. The write side returns every lane to search with a write count of
+zero, captures the lane map and SKP interval, and acknowledges. Both then drop their signals. Each
+flush counts one realignment. Lane-map and reversal writes therefore take effect only through a
+realignment. Flits lost in a flush are recovered by the sequence rules below.
+
+The lane-to-lane skew must stay below 16 words, so that every lane reports a set before the first
+lane reports the next one.
+
+Core pipeline
+-------------
+
+Cycles count from c0, the cycle in which the deskew RAMs deliver the even half. The table is for
+three FEC stages.
+
+=====  ==========================================  ==========================================
+Cycle  Even half                                   Odd half
+=====  ==========================================  ==========================================
+c0     deskew RAMs read
+c1     RD register, 1,024 bits in lane order       deskew RAMs read
+c2     raw CRC remainder, even FEC syndromes       RD register
+c3     raw CRC pass, release decision              full FEC syndromes
+c4     output register, even half released         FEC stage 1: error value and location
+c5                                                 FEC stage 2: location decoded, range checked
+c6     corrected even half                         FEC stage 3: correction applied
+c7     post-FEC CRC remainder                      corrected odd half
+c8                                                 post-FEC CRC remainder
+c9                                                 verdict register, odd half or kill released
+=====  ==========================================  ==========================================
+
+The CRC and syndrome trees are linear, so they take the half in lane order from the RD register.
+Only the output bus is in byte order. The raw CRC tree checks even halves as they are read. The
+post-FEC tree checks the corrected even half in one cycle and the corrected odd half in the next.
+
+The FEC pipeline has FEC_STAGES stages, 2 to 4. The verdict falls in c(6 + FEC_STAGES). The even
+half leaves in c4 when FEC_STAGES is odd and in c5 when it is even, so the distance between the two
+releases stays odd and the two kinds of output slot never meet. The build uses three stages, so the
+even half leaves within 5 cycles of its deskew read and the verdict within 9.
+
+Output slots and the verdict
+----------------------------
+
+The ARB/MUX port carries one item a cycle: an even half, an odd half or a kill. At full rate a new
+flit is read every two cycles, so even halves use even cycles and verdict slots odd cycles.
+
+The block is DIRECT when no hold-buffer row is valid or reserved, no withheld flit is in flight and
+it is not dropping flits. Otherwise it is QUEUED.
+
+Two sequence numbers describe the state. D is the oldest sequence number not yet delivered. H is
+the next new sequence number, one past the highest accepted. Sequence arithmetic is modulo 1024.
+
+Release
+~~~~~~~
+
+In c3 the block decides whether the even half leaves. It leaves when the block is DIRECT, its raw CRC
+passed, its header sequence number equals H, and no kill is pending. H then advances. Otherwise the
+flit is withheld, and a withheld bit travels with it to its verdict. A raw CRC failure or a sequence
+number other than H makes the block QUEUED from c3, so every later even half is withheld as well.
+
+Verdict
+~~~~~~~
+
+In the verdict cycle the block judges the flit from the corrected data.
+
+* The header is trusted when the raw or the post-FEC CRC of the even half passed. The sequence
+  number is taken from the corrected header when the post-FEC even CRC passed, else from the raw one.
+* The verdict is good when FEC found the flit correctable, the post-FEC CRC of the odd half passed,
+  and either the even half was released and FEC changed none of its bytes, or it was withheld and its
+  post-FEC CRC passed.
+
+For a released flit, a good verdict with no kill pending puts its odd half in the verdict slot, and
+D advances. Otherwise the slot carries a kill for its even half. A bad verdict also makes a kill
+pending for every later released flit still in flight, makes the block QUEUED, and reserves the
+flit's row with a selective NAK. A released flit that is killed only because a kill was pending is
+stored in its row if its own verdict is good, as a withheld flit is.
+
+This is the one-cycle loop of the design. The verdict register drives the output register's
+enables, the 1,024-bit output mux select and the eight hold-buffer RAM enables in the cycle in
+which it is set. A bad verdict in cycle c9 of flit *f* therefore withholds flit *f* + 3, whose
+even half is at the output stage in that cycle. Everything that does not depend on the verdict is
+computed a cycle earlier.
+
+Hold buffer
+-----------
+
+The hold buffer is a reorder buffer of 64 rows, indexed by sequence number mod 64. A row is EMPTY,
+RESERVED (awaited from the link, its NAK sent or pending) or VALID (both halves stored). The window
+is D to D + 63, and H - D never exceeds 64. Even halves go to the even bank, four RAMs of 256 bits
+each holding four lane slices, and odd halves to the odd bank at the same row.
+
+Every withheld flit, and every released flit killed behind a bad verdict, is written at its verdict
+from the corrected data: its even half in the verdict cycle and its odd half in the next. The bank
+phases follow the parity of the verdict cycle. The even bank is written in cycles of that parity and
+read in the others, and the odd bank the opposite, so no single-port RAM sees a write and a read in
+one cycle, for any FEC_STAGES.
+
+The read side works in QUEUED. When row D is VALID and no kill slot is still pending, it reads the
+even half in an even-bank read cycle and the odd half in the next cycle. They appear on the ARB/MUX
+port one cycle after each read, in consecutive cycles. The row then becomes EMPTY and D advances.
+The read side waits at a RESERVED row until the replay fills it.
+
+The block returns to DIRECT at the first cycle at which its conditions hold and the next direct even
+half would leave after the last odd half read from the buffer.
+
+Drain
+~~~~~
+
+Under sustained traffic, flits keep arriving while withheld flits are in flight, so the block would
+never meet the DIRECT conditions and would lose the five-cycle latency for good. In QUEUED with no
+row RESERVED and no flits being dropped, the block therefore pauses the deskew reads, so that no
+new flit starts while the buffer empties. The pause holds only while every lane has fewer than 40
+unread words. It lasts about six flit slots. The deskew FIFOs absorb the missed reads and catch up
+in later SKP gaps, because each SKP ordered set frees several read slots.
+
+Sequence numbers and NAKs
+-------------------------
+
+A withheld flit is classified at its verdict.
+
+* An untrusted flit is discarded. If a row is RESERVED, the NAK of the oldest reserved row is sent
+  again. Otherwise row H is reserved with a NAK and H advances, which NAKs the expected flit.
+* A trusted flit is placed by its distance d = seq - D.
+
+  * d of 512 or more: an old duplicate, discarded.
+  * d below 64 and its row VALID: a duplicate, discarded.
+  * d below 64 while dropping, at or after the first dropped number X: discarded.
+  * d below 64 otherwise: every row from H to seq - 1 is reserved with a NAK, and H moves past seq.
+    The row becomes VALID if the verdict is good, or RESERVED with a NAK if not. A flit with
+    sequence number X ends the dropping.
+  * d from 64 to 511: the flit does not fit and is discarded. If the block is not dropping yet, every
+    row from H to D + 63 is reserved with a NAK, H becomes D + 64, and dropping starts with
+    X = D + 64.
+
+While dropping, the block sends a go-back NAK for X each time row X mod 64 becomes free, and again
+at each timeout, so the transmitter resends X and what follows once they fit. Flits older than X
+that fit are still accepted.
+
+The NAK port carries at most one NAK a cycle. A due go-back NAK goes first, then the pending
+selective NAK of the lowest distance. A timer of NAK_TIMEOUT ``core_clk`` cycles restarts whenever
+D advances or a row becomes VALID. When it expires, every RESERVED row gets its NAK again.
+
+Memories
+--------
+
+===============  =====  ==================  ================  ================================  ======================
+Use              Count  Macro               Size (um)         Clocks                            Wrapper
+===============  =====  ==================  ================  ================================  ======================
+deskew FIFO      16     fakeregfile_64x64   8.36 x 28.0       wclk rx_pclk, rclk core_clk       frx_deskew_ram
+hold buffer      8      fakeram7_64x256     33.25 x 46.8      clk core_clk                      frx_hold_ram
+===============  =====  ==================  ================  ================================  ======================
+
+Both macros have only a typical timing view, so timing derates them by 10%, and the 218 ps access
+reads as 240 ps. Every input has 50 ps of setup and of hold. The project's own simulation models
+stand behind the wrappers, because the shipped models are missing or have other ports.
+
+Sizes and margins
+-----------------
+
+============================  =================  ===========================================================
+Quantity                      Value              Derivation
+============================  =================  ===========================================================
+throughput                    128 GB/s           one 128-byte half per 1.0 ns ``core_clk`` cycle
+hold buffer reach             128 ns             64 flits at one flit per 2 ns
+deskew FIFO                   64 words           16 words of skew, 3 of synchronizer delay, 12 of drain pause,
+                                                 and the ppm drift between two SKP ordered sets
+overflow threshold            56 words           64 minus the synchronizer delay and one flit
+drain pause limit             40 unread words    56 minus the 12 words of one pause and margin
+even-half latency             c4                 release five cycles ahead of the verdict slot
+verdict latency               c9                 c(6 + FEC_STAGES) with FEC_STAGES = 3
+============================  =================  ===========================================================
