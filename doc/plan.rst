@@ -143,11 +143,13 @@ The read side reads all sixteen RAMs at one shared address. It reads an even hal
 The odd half follows in the next cycle. Even halves therefore always leave in even cycles, whatever
 the ppm offset between the clocks.
 
-Alignment is checked at every SKP ordered set. Once all sixteen lanes have reported the write count
-of a set, the read side compares the counts. The read side flushes every FIFO and realigns at the
-next SKP ordered set when
+Alignment is checked at every SKP ordered set. The first lane to report the write count of a set
+opens a window of 24 ``core_clk`` cycles, and every other lane must report the same count within it.
+Counting reports alone would not do, because a lane that started one set early reports the same
+count one interval sooner. The read side flushes every FIFO and realigns at the next SKP ordered set
+when
 
-* the counts differ,
+* a lane reports a different count, or none within the window,
 * a lane reports a schedule error,
 * a lane holds 56 or more unread words, which also covers a lane that fills before every lane has
   started,
@@ -160,8 +162,8 @@ zero, captures the lane map and SKP interval, and acknowledges. Both then drop t
 flush counts one realignment. Lane-map and reversal writes therefore take effect only through a
 realignment. Flits lost in a flush are recovered by the sequence rules below.
 
-The lane-to-lane skew must stay below 16 words, so that every lane reports a set before the first
-lane reports the next one.
+The lane-to-lane skew, including any difference in SKP ordered set length, must stay below 16 words,
+which the 24-cycle window covers with the synchronizer delay.
 
 Core pipeline
 -------------

@@ -1,0 +1,290 @@
+# Floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the netlist
+read_verilog $::env(SYNTH_NETLIST_FILES)
+link_design $::env(DESIGN_NAME)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Round to a grid step in microns
+proc snap {value step {mode nearest}} {
+  set steps [expr {$value / $step}]
+  switch $mode {
+    up      { set steps [expr {ceil($steps - 1e-6)}] }
+    down    { set steps [expr {floor($steps + 1e-6)}] }
+    default { set steps [expr {round($steps)}] }
+  }
+  return [expr {$steps * $step}]
+}
+
+# Measure the cells and macros of the netlist
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "netlist: standard cells %.1f um2, %d macros %.1f um2" $cell_area [llength $macros] $macro_area]
+
+# Size the core for the starting utilization, taller than wide.
+# Widths snap to 0.432 um (site and M5 pitch), heights to 2.16 um (row and M4 pitch),
+# so that macro pins on M4 land on tracks and macro edges on row boundaries.
+set x_step 0.432
+set y_step 2.16
+set aspect $::env(CORE_ASPECT_RATIO)
+set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+set core_width [snap [expr {sqrt($core_target / $aspect)}] $x_step up]
+set core_height [snap [expr {$core_width * $aspect}] $y_step up]
+set margin $::env(CORE_MARGIN)
+set core_lx $margin
+set core_ly $margin
+set core_ux [expr {$margin + $core_width}]
+set core_uy [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "core %.3f x %.3f um, %.1f um2, starting utilization %.1f%%" $core_width $core_height \
+  [expr {$core_width * $core_height}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Lane slices are horizontal bands, lane 0 at the south
+set slice [expr {$core_height / 16.0}]
+
+# Deskew RAMs: two columns in the west band, lane 2p in the west column and 2p+1 in the east one, both
+# beside their pair of slices and mirrored so that the pins face east into the channel behind each column.
+set deskew_x(0) [snap [expr {$core_lx + $::env(WEST_BAND_WIDTH)}] $x_step]
+foreach inst $macros {
+  set master [$inst getMaster]
+  if {[$master getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  if {![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    error "deskew RAM [$inst getName] names no lane"
+  }
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set deskew_x(1) [snap [expr {$deskew_x(0) + $width + $::env(DESKEW_CHANNEL_WIDTH)}] $x_step]
+  set pair [expr {$lane / 2}]
+  set y [snap [expr {$core_ly + $pair * 2 * $slice + (2 * $slice - $height) / 2}] $y_step]
+  place_macro -macro_name [$inst getName] -location [list $deskew_x([expr {$lane % 2}]) $y] -orientation MY -exact
+}
+
+# Hold-buffer RAMs: even bank in the west column with its pins east, odd bank in the east column with
+# its pins west, both facing one channel. Group G sits beside lane slices 4G to 4G+3.
+foreach inst $macros {
+  set master [$inst getMaster]
+  if {[$master getName] ne "fakeram7_64x256"} {
+    continue
+  }
+  if {![regexp {g_bank\\?\[(\d)\\?\].*g_group\\?\[(\d)\\?\]} [$inst getName] -> bank group]} {
+    error "hold RAM [$inst getName] names no bank and group"
+  }
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set odd_x [snap [expr {$core_ux - $::env(OUTPUT_STRIP_WIDTH) - $width}] $x_step down]
+  set even_x [snap [expr {$odd_x - $::env(HOLD_CHANNEL_WIDTH) - $width}] $x_step down]
+  set y [snap [expr {$core_ly + $group * 4 * $slice + (4 * $slice - $height) / 2}] $y_step]
+  if {$bank == 0} {
+    place_macro -macro_name [$inst getName] -location [list $even_x $y] -orientation MY -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $odd_x $y] -orientation R0 -exact
+  }
+}
+
+# Fix the macros and report where they went
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "  %-48s %-3s %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Find the edge of a macro that holds its signal pins
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set pin_x 0.0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    incr pin_count
+  }
+  if {$pin_x / $pin_count > ([$box xMin] + [$box xMax]) / 2.0} {
+    return east
+  }
+  return west
+}
+
+# Keep cells off each macro's pin edge: cut the rows there, so that the halo holds no taps either
+set pin_halo [expr {round($::env(MACRO_PIN_HALO) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set cut 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[pin_edge $inst] eq "east"} {
+    set keep_lx [$box xMax]
+    set keep_ux [expr {[$box xMax] + $pin_halo}]
+  } else {
+    set keep_lx [expr {[$box xMin] - $pin_halo}]
+    set keep_ux [$box xMin]
+  }
+  set keep_ly [expr {[$box yMin] - $halo_y}]
+  set keep_uy [expr {[$box yMax] + $halo_y}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $keep_ly || [$row_box yMin] >= $keep_uy ||
+        [$row_box xMax] <= $keep_lx || [$row_box xMin] >= $keep_ux} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set row_lx [$row_box xMin]
+    set west_sites [expr {max(0, ($keep_lx - $row_lx) / $site_width)}]
+    set east_start [expr {$row_lx + (($keep_ux - $row_lx + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {max(0, ([$row_box xMax] - $east_start) / $site_width)}]
+    set orient [$row getOrient]
+    set row_y [$row_box yMin]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ROW_CUT_[incr cut] $site $row_lx $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ROW_CUT_[incr cut] $site $east_start $row_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+set pin_halo $::env(MACRO_PIN_HALO)
+
+# Cut rows around the macros and put taps and endcaps in every row piece
+tapcell -distance $::env(TAPCELL_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# Keep the placer out of the channel mouths: each gap between stacked macros of one kind, across all
+# their columns and pin halos, stays free for the wires that leave the channels. The blockage is soft,
+# so repair buffers may still go there.
+foreach master_name $macro_masters {
+  set rows {}
+  set lx 1e9
+  set ux -1e9
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend rows [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    set lx [expr {min($lx, double([$box xMin]) / $dbu - $pin_halo)}]
+    set ux [expr {max($ux, double([$box xMax]) / $dbu + $pin_halo)}]
+  }
+  set rows [lsort -unique -real -index 0 $rows]
+  for {set i 1} {$i < [llength $rows]} {incr i} {
+    set gap_ly [lindex $rows [expr {$i - 1}] 1]
+    set gap_uy [lindex $rows $i 0]
+    create_blockage -soft -region [list $lx $gap_ly $ux $gap_uy]
+  }
+}
+
+# Pins: spread an ordered list of ports along one edge, between two fractions of its length
+proc place_edge {ports edge from to} {
+  global core_lx core_ly core_ux core_uy margin
+  set count [llength $ports]
+  if {$edge eq "west" || $edge eq "east"} {
+    set low [expr {$core_ly + $from * ($core_uy - $core_ly)}]
+    set high [expr {$core_ly + $to * ($core_uy - $core_ly)}]
+    set layer $::env(IO_PLACER_H)
+  } else {
+    set low [expr {$core_lx + $from * ($core_ux - $core_lx)}]
+    set high [expr {$core_lx + $to * ($core_ux - $core_lx)}]
+    set layer $::env(IO_PLACER_V)
+  }
+  set pitch [expr {($high - $low) / $count}]
+  set die_ux [expr {$core_ux + $margin}]
+  set die_uy [expr {$core_uy + $margin}]
+  set i 0
+  foreach port $ports {
+    set along [expr {$low + ($i + 0.5) * $pitch}]
+    switch $edge {
+      west  { set location [list 0 $along] }
+      east  { set location [list $die_ux $along] }
+      south { set location [list $along 0] }
+      north { set location [list $along $die_uy] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr i
+  }
+}
+
+# Pins snap to the nearest free track
+suppress_message PPL 70
+
+# West: PIPE lanes in order from the south, each lane's data with its valid
+set west {}
+for {set lane 0} {$lane < 16} {incr lane} {
+  if {$lane == 8} {
+    lappend west rx_pclk rx_rst_n
+  }
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend west "pipe_rx_data\[[expr {64 * $lane + $bit}]\]"
+  }
+  lappend west "pipe_rx_valid\[$lane\]"
+}
+place_edge $west west 0.0 1.0
+
+# East: half-flit byte 16k+L beside lane slice L, control and NAK between lanes 7 and 8
+set east {}
+for {set lane 0} {$lane < 16} {incr lane} {
+  if {$lane == 8} {
+    lappend east arb_valid arb_half arb_kill
+    for {set bit 0} {$bit < 10} {incr bit} {
+      lappend east "arb_seq\[$bit\]"
+    }
+    lappend east nak_valid nak_selective
+    for {set bit 0} {$bit < 10} {incr bit} {
+      lappend east "nak_seq\[$bit\]"
+    }
+  }
+  for {set k 0} {$k < 8} {incr k} {
+    set byte [expr {16 * $k + $lane}]
+    for {set bit 0} {$bit < 8} {incr bit} {
+      lappend east "arb_data\[[expr {8 * $byte + $bit}]\]"
+    }
+  }
+}
+place_edge $east east 0.0 1.0
+
+# North: APB west of the middle, core clock and reset at the middle
+set north {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite}
+foreach {bus width} {apb_paddr 12 apb_pwdata 32 apb_prdata 32} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend north "$bus\[$bit\]"
+  }
+}
+lappend north apb_pready apb_pslverr
+place_edge $north north 0.25 0.48
+place_edge {core_rst_n core_clk} north 0.49 0.51
+
+# South: scan chain ends in chain order from the west, test controls in the middle
+set south {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  if {$chain == $::env(SCAN_CHAINS) / 2} {
+    lappend south scan_en scan_clk test_mode
+  }
+  lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_edge $south south 0.05 0.95
+
+# Report and save
+report_design_area
+save_stage 1_floorplan

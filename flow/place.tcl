@@ -1,0 +1,42 @@
+# Timing-driven placement
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 4_2_scan_stitch
+load_timing
+
+# Free scan_en, which the functional constraints hold at 0. Held, it makes every SI pin a load that
+# nothing observes, and repair may then hang it on the inverted flop output. Free, the shift paths
+# are timed in their own clock and keep their polarity.
+unset_case_analysis [get_ports scan_en]
+
+# Route on M2 to M7, clocks from M4
+routing_layers
+
+# Place again from the first placement, now weighted by timing and routes
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Put a buffer on every port that switches, then buffer long and heavy nets, scan_en among them
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# Legalize, and join the supplies of the new cells
+detailed_placement
+check_placement
+global_connect
+
+# Stop on a cell whose supply pin is left open
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "$open_supplies supply pins are open"
+}
+
+report_design_area
+save_stage 4_3_place

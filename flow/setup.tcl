@@ -1,0 +1,64 @@
+# Layout setup
+
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR) $::env(LOG_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# Technology, cells and macros
+set platform $::env(PLATFORM_DIR)
+set vt_tags {R L SL}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_tags {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeregfile_64x64 fakeram7_64x256}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Liberty: SS for setup, FF for hold. The RAMs have one typical view, read again for the second
+# corner, which the timer notes as a library read before.
+define_corners ss ff
+set lib_dir $platform/lib/NLDM
+foreach {corner process} {ss SS ff FF} {
+  foreach vt $vt_tags {
+    foreach {group suffix} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib
+                            SIMPLE 211120.lib.gz} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$suffix
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+  write_def $::env(RESULTS_DIR)/$name.def
+  puts "saved $::env(RESULTS_DIR)/$name.odb and .def"
+}
+
+# Load a design saved by an earlier stage
+proc load_stage {name} {
+  read_db $::env(RESULTS_DIR)/$name.odb
+  puts "loaded $::env(RESULTS_DIR)/$name.odb"
+}
+
+# Route signals on M2 to M7 and clocks from M4
+proc routing_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+}
+
+# Read the constraints with wire values for estimates
+proc load_timing {} {
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance; take the extraction rules' values
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::env(DONT_USE_CELLS)
+}
