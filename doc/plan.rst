@@ -266,9 +266,15 @@ Drain
 Under sustained traffic, flits keep arriving while withheld flits are in flight, so the block would
 never meet the DIRECT conditions and would lose the five-cycle latency for good. In QUEUED with no
 row RESERVED and no flits being dropped, the block therefore pauses the deskew reads, so that no
-new flit starts while the buffer empties. The pause holds only while every lane has fewer than 40
-unread words. It lasts about six flit slots. The deskew FIFOs absorb the missed reads and catch up
-in later SKP gaps, because each SKP ordered set frees several read slots.
+new flit starts while the buffer empties.
+
+A pause starts only when at most one complete flit waits in the deskew FIFOs, that is when the lane
+with the fewest unread words holds at most two. It then holds until the block is DIRECT again or a
+lane reaches 40 unread words. A pause that ends at 40 words does not start again until the FIFOs are
+back at one waiting flit, which the SKP ordered sets bring about while reads run at full rate. A
+change out of QUEUED, a RESERVED row or dropping ends a pause at once. Starting from nearly empty
+FIFOs, one pause can remove about 19 flits of backlog, so a pause that starts too late, after the
+FIFOs have grown during a long replay, would end at 40 words again and again without reaching DIRECT.
 
 Sequence numbers and NAKs
 -------------------------
@@ -276,12 +282,14 @@ Sequence numbers and NAKs
 A withheld flit is classified at its verdict.
 
 * An untrusted flit is discarded. If a row is RESERVED, the NAK of the oldest reserved row is sent
-  again. Otherwise row H is reserved with a NAK and H advances, which NAKs the expected flit.
+  again. Otherwise, if H - D is below 64, row H is reserved with a NAK and H advances, which NAKs the
+  expected flit. Otherwise every row is VALID, and the flit is taken as flit H, which does not fit: the
+  block starts dropping with X = H, as below.
 * A trusted flit is placed by its distance d = seq - D.
 
   * d of 512 or more: an old duplicate, discarded.
   * d below 64 and its row VALID: a duplicate, discarded.
-  * d below 64 while dropping, at or after the first dropped number X: discarded.
+  * d below 64 while dropping, after the first dropped number X (seq - D above X - D): discarded.
   * d below 64 otherwise: every row from H to seq - 1 is reserved with a NAK, and H moves past seq.
     The row becomes VALID if the verdict is good, or RESERVED with a NAK if not. A flit with
     sequence number X ends the dropping.
@@ -291,7 +299,8 @@ A withheld flit is classified at its verdict.
 
 While dropping, the block sends a go-back NAK for X each time row X mod 64 becomes free, and again
 at each timeout, so the transmitter resends X and what follows once they fit. Flits older than X
-that fit are still accepted.
+that fit are still accepted. Flit X itself is stored and ends the dropping, and a go-back NAK still
+due at that moment is not sent.
 
 The NAK port carries at most one NAK a cycle. A due go-back NAK goes first, then the pending
 selective NAK of the lowest distance. A timer of NAK_TIMEOUT ``core_clk`` cycles restarts whenever
