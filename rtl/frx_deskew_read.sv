@@ -58,6 +58,7 @@ module frx_deskew_read (
   logic [15:0] started;
   logic [15:0] has_flit;
   logic [15:0] nearly_full;
+  logic [15:0] holds_more;
   logic [15:0] overflow;
   logic [15:0] differs;
   logic        all_reported;
@@ -67,6 +68,8 @@ module frx_deskew_read (
   logic        lane_fault;
   logic        flush_cause;
   logic        hold_reads;
+  logic        few_waiting;
+  logic        pause_active;
   logic        issue_even;
   logic        issue_odd;
 
@@ -166,6 +169,7 @@ module frx_deskew_read (
     assign started[lane]     = write_count[lane] != 7'd0;
     assign has_flit[lane]    = unread >= 7'd2;
     assign nearly_full[lane] = unread >= 7'd40;
+    assign holds_more[lane]  = unread >= 7'd5;
     assign overflow[lane]    = unread >= 7'd56;
     assign differs[lane]     = record[lane] != record[0];
 
@@ -273,9 +277,26 @@ module frx_deskew_read (
     end
   end
 
+  // Start a drain pause only when at most one flit waits, and hold it until
+  // the drain ends or a lane fills to 40 words. A pause that started on a
+  // longer backlog would end at 40 words after every SKP gap and never drain.
+  // The synchronized count lags the writes by up to three words, so one
+  // waiting flit reads as four unread words at most.
+  assign few_waiting = !(&holds_more);
+  assign hold_reads  = pause_active & pause & !(|nearly_full);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !pause) begin
+      pause_active <= 1'b0;
+    end else if (pause_active) begin
+      pause_active <= !(|nearly_full);
+    end else begin
+      pause_active <= few_waiting;
+    end
+  end
+
   // Read an even half in an even cycle when every lane holds the flit,
-  // unless the drain pauses reads and no lane is filling up
-  assign hold_reads = pause & !(|nearly_full);
+  // unless a drain pause holds reads
   assign issue_even = (state == RUN) & !flush_cause & !phase & (&has_flit) & !hold_reads;
   assign issue_odd  = ram_ren & !read_odd;
 

@@ -4,6 +4,7 @@ module frx_fec_correct #(
   parameter int FEC_STAGES = 3
 ) (
   input  logic          clk,
+  input  logic          rst_n,
   input  logic          syn_valid,
   input  logic [47:0]   syndrome,
   input  logic          in_valid,
@@ -230,12 +231,13 @@ module frx_fec_correct #(
     odd_changed   <= |apply_odd_changed;
   end
 
-  // Check the input order: syndromes come with an even half, and its odd half follows
+  // Check the input order: syndromes come with an even half, and its odd half follows.
+  // A core reset may cut a flit between its halves, so the checks rest while it is asserted.
   always_ff @(posedge clk) begin
-    if (syn_valid) begin
+    if (rst_n && syn_valid) begin
       assert (in_valid && !in_half);
     end
-    if (delay_valid[0] && !delay_half[0]) begin
+    if (rst_n && delay_valid[0] && !delay_half[0]) begin
       assert (in_valid && in_half);
     end
   end
