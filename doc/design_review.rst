@@ -19,8 +19,8 @@ R2    The buffer empties while withheld flits are still in   serious   A withhel
       flight. A flit reaching its verdict in DIRECT loses               withheld flit is written at its verdict, and
       its even half or leaves after a later flit.                       DIRECT waits for no withheld flit in flight.
 R3    With two FEC stages the verdict falls in an even       serious   The bank phases follow the parity of the verdict    RTL assertion in ``frx_hold_buffer``, on
-      cycle, so an even-bank write meets an even-bank read.             cycle.                                              in every run; the FEC unit test at 2, 3
-                                                                                                                            and 4 stages.
+      cycle, so an even-bank write meets an even-bank read.             cycle.                                              in every run at the build's two stages;
+                                                                                                                            the pipeline model at 2, 3 and 4 stages.
 R4    Padding the odd half with six leading zero bytes       minor     Both CRC trees take the whole half at its own byte  ``tests/unit/run.sh`` against the
       moves 928 bits across six lane slices.                            positions, with the odd half's FEC bytes forced to  reference model's vectors.
                                                                         zero.

@@ -75,10 +75,11 @@ delivered again later, even half first. The block guarantees the following.
 
 * Complete flits arrive in strict sequence order, each once, with no gap.
 * Every odd half and every kill follows an outstanding even half of the same sequence number.
-* At most three even halves are outstanding at once.
+* At most three even halves are outstanding at once (two with two FEC stages).
 * A kill and data never share a cycle, because a kill is an item of its own.
-* In DIRECT, an even half leaves in c4 of its deskew read and its odd half or kill exactly five cycles
-  later, in c9. Even halves leave in even cycles and verdict slots are odd cycles.
+* In DIRECT, an even half leaves in c5 of its deskew read and its odd half or kill exactly three cycles
+  later, in c8, with the build's two FEC stages. Released even halves all leave in cycles of one parity,
+  and verdict slots in the other.
 * Halves read from the hold buffer arrive as an even half and its odd half in consecutive cycles.
 
 ``arb_valid`` is 0 while ``core_rst_n`` is asserted.

@@ -169,7 +169,8 @@ Core pipeline
 -------------
 
 Cycles count from c0, the cycle in which the deskew RAMs deliver the even half. The table is for
-three FEC stages.
+three FEC stages, the planned count. The build uses two, which moves the verdict to c8 and the even
+release to c5, as the paragraph after the table explains.
 
 =====  ==========================================  ==========================================
 Cycle  Even half                                   Odd half
@@ -192,14 +193,17 @@ post-FEC tree checks the corrected even half in one cycle and the corrected odd 
 
 The FEC pipeline has FEC_STAGES stages, 2 to 4. The verdict falls in c(6 + FEC_STAGES). The even
 half leaves in c4 when FEC_STAGES is odd and in c5 when it is even, so the distance between the two
-releases stays odd and the two kinds of output slot never meet. The build uses three stages, so the
-even half leaves within 5 cycles of its deskew read and the verdict within 9.
+releases stays odd and the two kinds of output slot never meet. The build uses two stages, which bring
+the cell count nearest the estimate. The even half then leaves in c5 and the verdict falls in c8, inside
+the bounds of 5 and 9 cycles. With two stages the first stage looks up both logarithms and subtracts
+them, and the second decodes the location, checks its range and applies the correction.
 
 Output slots and the verdict
 ----------------------------
 
 The ARB/MUX port carries one item a cycle: an even half, an odd half or a kill. At full rate a new
-flit is read every two cycles, so even halves use even cycles and verdict slots odd cycles.
+flit is read every two cycles, so even halves and verdict slots take alternate cycles. With two FEC
+stages the even halves use odd cycles and the verdict slots even cycles.
 
 The block is DIRECT when no hold-buffer row is valid or reserved, no withheld flit is in flight and
 it is not dropping flits. Otherwise it is QUEUED.
@@ -234,8 +238,9 @@ stored in its row if its own verdict is good, as a withheld flit is.
 
 This is the one-cycle loop of the design. The verdict register drives the output register's
 enables, the 1,024-bit output mux select and the eight hold-buffer RAM enables in the cycle in
-which it is set. A bad verdict in cycle c9 of flit *f* therefore withholds flit *f* + 3, whose
-even half is at the output stage in that cycle. Everything that does not depend on the verdict is
+which it is set. A bad verdict in the verdict cycle of flit *f* therefore withholds the later flit
+whose even half is at the output stage in that cycle (flit *f* + 3 with three FEC stages, *f* + 2 with
+two). Everything that does not depend on the verdict is
 computed a cycle earlier.
 
 Hold buffer
@@ -332,6 +337,6 @@ deskew FIFO                   64 words           16 words of skew, 3 of synchron
                                                  and the ppm drift between two SKP ordered sets
 overflow threshold            56 words           64 minus the synchronizer delay and one flit
 drain pause limit             40 unread words    56 minus the 12 words of one pause and margin
-even-half latency             c4                 release five cycles ahead of the verdict slot
-verdict latency               c9                 c(6 + FEC_STAGES) with FEC_STAGES = 3
+even-half latency             c5                 c4 or c5, whichever keeps the distance to the verdict odd
+verdict latency               c8                 c(6 + FEC_STAGES) with FEC_STAGES = 2
 ============================  =================  ===========================================================

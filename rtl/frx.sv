@@ -1,7 +1,7 @@
 // Kenmare-FRX receive path
 
 module frx #(
-  parameter int FEC_STAGES = 3
+  parameter int FEC_STAGES = 2
 ) (
   // PIPE receive, west
   input  logic          rx_pclk,
