@@ -1,0 +1,253 @@
+# Kenmare-FRX build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+include tools/tools.mk
+
+TOP := frx
+BUILD := build
+CONFIG := signoff/frx.toml
+CLOCKS := core_clk rx_pclk apb_clk scan_clk
+FUNC_SDC := constraints/frx_func.sdc
+SHIFT_SDC := constraints/frx_shift.sdc
+
+# RTL as design.json lists it; the RAM models are simulation views of the macros
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(DESIGN_FILES)),)
+DESIGN_FILES := $(wildcard rtl/*.sv)
+endif
+RTL_FILES := $(filter-out rtl/ram_models/%,$(DESIGN_FILES))
+
+.PHONY: all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
+  check-floorplan image scan-shift xprop unit ci signoff clean FORCE
+all: synth
+
+# $(call content_stamp,STAMP,FILES,SETTINGS): rewrite STAMP only when the content of FILES or SETTINGS changes,
+# so that a stage reruns on new content, never on a new date
+define content_stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; echo '$3'; } > $1.new
+	@if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; echo "inputs changed: $1"; fi
+endef
+
+# Synthesis of the block; FEC_STAGES=N and SYNTH_NAME=NAME give a trial beside the main netlist
+FEC_STAGES ?=
+SYNTH_NAME ?= $(TOP)
+SYNTH_DIR := $(BUILD)/synth/$(SYNTH_NAME)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_PARAMETERS := $(if $(FEC_STAGES),FEC_STAGES=$(FEC_STAGES))
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_PARAMETERS) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "==> synthesis of $(TOP) $(SYNTH_PARAMETERS)"
+	@$(call synthesize,$(TOP),$(FUNC_SDC),$(SYNTH_DIR),$(RTL_FILES),$(SYNTH_PARAMETERS),)
+
+# Datapath units alone, under the core_clk period
+UNITS := frx_crc48 frx_fec_syndrome
+
+define unit_rules
+$(BUILD)/synth/$1/inputs.sha: FORCE
+	$$(call content_stamp,$$@,rtl/$1.sv constraints/frx_unit.sdc tools/synth.tcl,$$(SYNTH_LIBS) $$(SYNTH_DONT_USE))
+
+$(BUILD)/synth/$1/$1.v: $(BUILD)/synth/$1/inputs.sha
+	@echo "==> synthesis of $1 alone"
+	@$$(call synthesize,$1,constraints/frx_unit.sdc,$(BUILD)/synth/$1,rtl/$1.sv,,)
+endef
+$(foreach unit,$(UNITS),$(eval $(call unit_rules,$(unit))))
+
+synth-units: $(foreach unit,$(UNITS),$(BUILD)/synth/$(unit)/$(unit).v)
+
+# Count by unit: every module kept apart, for the report only
+COUNT_DIR := $(BUILD)/synth/by_unit
+
+$(COUNT_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_PARAMETERS) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
+
+$(COUNT_DIR)/$(TOP).v: $(COUNT_DIR)/inputs.sha
+	@echo "==> synthesis of $(TOP) with every module kept, for the count by unit"
+	@$(call synthesize,$(TOP),$(FUNC_SDC),$(COUNT_DIR),$(RTL_FILES),$(SYNTH_PARAMETERS),-all)
+
+synth-counts: $(COUNT_DIR)/$(TOP).v
+	@sed -n '/^=== /,/cells$$/p' $(COUNT_DIR)/cells.txt | grep -E '^===|cells$$'
+
+# Equivalence of the synthesized netlist with the RTL
+EQ_SYNTH := $(BUILD)/eq/synth
+
+$(EQ_SYNTH)/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$@,$(SYNTH_NETLIST) $(RTL_FILES) tools/equivalence.yaml,$(SYNTH_PARAMETERS) $(CLOCKS))
+
+$(EQ_SYNTH)/passed: $(EQ_SYNTH)/inputs.sha
+	@echo "==> equivalence of the synthesized netlist with the RTL"
+	@rm -rf $(@D)/in $@
+	@mkdir -p $(@D)/in
+	@$(call reference,$(TOP),$(@D)/in/ref.v,$(RTL_FILES),$(SYNTH_PARAMETERS),)
+	@cp $(SYNTH_NETLIST) $(@D)/in/net.v
+	@cp -r $(SYNTH_DIR)/stages $(@D)/in/st
+	@$(call equivalence_job,$(@D),$(TOP),$(call commas,$(CLOCKS)),)
+	@$(call equivalence,$(@D))
+	@touch $@
+
+eq: $(EQ_SYNTH)/passed
+
+# Layout stages, in order, each from the database of the one before
+FLOW_DIR := $(BUILD)/flow
+FLOW_STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_1_place_initial:place_initial \
+  4_2_scan_stitch:scan_stitch 4_3_place:place
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/config.mk $(FUNC_SDC)
+
+# $(call flow_stage,STAGE,SCRIPT,INPUT)
+define flow_stage
+$(FLOW_DIR)/$1.sha: $3 FORCE
+	$$(call content_stamp,$$@,flow/$2.tcl $(FLOW_COMMON) $3,$$(THREADS))
+
+$(FLOW_DIR)/$1.odb: $(FLOW_DIR)/$1.sha
+	@echo "==> layout stage $1"
+	@mkdir -p $(FLOW_DIR)/logs
+	@$$(call router,flow/$2.tcl,$(FLOW_DIR)/logs/$2.log)
+
+$(FLOW_DIR)/$1.def: $(FLOW_DIR)/$1.odb ;
+endef
+
+flow_input = $(SYNTH_NETLIST)
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(flow_input))) \
+  $(eval flow_input := $(FLOW_DIR)/$(word 1,$(subst :, ,$(stage))).odb))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+# Placed timing; fails on a constraint that matches nothing or on an unconstrained endpoint
+$(FLOW_DIR)/reports/placed_summary.txt: $(FLOW_DIR)/4_3_place.odb flow/report_placed.tcl
+	@echo "==> placed timing and constraint check"
+	@$(call router,flow/report_placed.tcl,$(FLOW_DIR)/logs/report_placed.log)
+
+# Congestion by a global route trial, nothing saved
+$(FLOW_DIR)/reports/placed_congestion.rpt: $(FLOW_DIR)/4_3_place.odb flow/report_congestion.tcl
+	@echo "==> placed congestion"
+	@$(call router,flow/report_congestion.tcl,$(FLOW_DIR)/logs/report_congestion.log)
+
+# Netlist of the placed design, for equivalence
+$(FLOW_DIR)/4_3_place.v: $(FLOW_DIR)/4_3_place.odb
+	@$(call netlist_from_db,$<,$@)
+
+place: $(FLOW_DIR)/reports/placed_summary.txt $(FLOW_DIR)/reports/placed_congestion.rpt
+
+# Picture of the placed design, outside CI
+image: $(FLOW_DIR)/4_3_place.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< $(OPENROAD) -no_splash -exit flow/image.tcl
+
+# Equivalence of the flow's last netlist with the RTL; scan outputs are compared in no mode, scan_en is held low
+FLOW_NETLIST ?= $(FLOW_DIR)/4_3_place.v
+EQ_FLOW := $(BUILD)/eq/flow
+
+$(EQ_FLOW)/inputs.sha: $(FLOW_NETLIST) FORCE
+	$(call content_stamp,$@,$(FLOW_NETLIST) $(RTL_FILES) tools/equivalence.yaml,$(SYNTH_PARAMETERS) $(CLOCKS))
+
+$(EQ_FLOW)/passed: $(EQ_FLOW)/inputs.sha
+	@echo "==> equivalence of $(FLOW_NETLIST) with the RTL"
+	@rm -rf $(@D)/in $@
+	@mkdir -p $(@D)/in
+	@$(call reference,$(TOP),$(@D)/in/ref.v,$(RTL_FILES),$(SYNTH_PARAMETERS),scan_out)
+	@$(call strip_ports,$(FLOW_NETLIST),$(@D)/in/net.v,scan_out)
+	@cp -r $(SYNTH_DIR)/stages $(@D)/in/st
+	@$(call equivalence_job,$(@D),$(TOP),$(call commas,$(CLOCKS)),scan_en: 0)
+	@$(call equivalence,$(@D))
+	@touch $@
+
+eq-flow: $(EQ_FLOW)/passed
+
+# Sign-off
+PLACED_DEF ?= $(FLOW_DIR)/4_3_place.def
+
+SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
+
+bench:
+	@echo "==> bench"
+	$(SIGNOFF) --only lock,design,bench
+
+mutants:
+	@echo "==> mutants"
+	$(SIGNOFF) --only mutants
+
+# Bench and mutants in one run, for CI
+bench-mutants:
+	@echo "==> bench and mutants"
+	$(SIGNOFF) --only lock,design,bench,mutants
+
+early: $(PLACED_DEF)
+	@echo "==> early sign-off on $(PLACED_DEF)"
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+check-floorplan: $(PLACED_DEF)
+	@echo "==> floorplan and scan check"
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF)
+	@echo "==> floorplan check on a floorplan with planted faults"
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config tests/cases/floorplan_bad.mk \
+	  --stage floorplan --expect-fail settings,utilization,macro_orientation,macro_bands,keepouts,pin_sides
+
+signoff: $(SYNTH_NETLIST)
+	@echo "==> sign-off"
+	$(SIGNOFF)
+
+# Scan shift test on the placed netlist, and on a chain table with a planted fault
+SCAN_NETLIST ?= $(BUILD)/scan/frx_placed.v
+
+$(BUILD)/scan/frx_placed.v: $(FLOW_DIR)/4_3_place.odb
+	@mkdir -p $(@D)
+	@$(call netlist_from_db,$<,$@)
+
+scan-shift: $(SCAN_NETLIST)
+	@echo "==> scan shift test on $(SCAN_NETLIST)"
+	POPPY=$(POPPY) THREADS=$(THREADS) python3 scripts/scan_shift.py $(SCAN_NETLIST)
+	@echo "==> scan shift test on a chain table with chain 7 one flop short"
+	POPPY=$(POPPY) THREADS=$(THREADS) python3 scripts/scan_shift.py $(SCAN_NETLIST) \
+	  --chains tests/cases/scan_chains_short.tsv --expect-fail 7
+
+# Reset X-propagation test of the RTL, and of a copy with a planted bug
+xprop:
+	@echo "==> reset X-propagation test"
+	POPPY=$(POPPY) THREADS=$(THREADS) scripts/xprop.sh
+	@echo "==> reset X-propagation test on RTL with a register left without reset"
+	POPPY=$(POPPY) THREADS=$(THREADS) scripts/xprop.sh --patch tests/cases/xprop_no_reset.patch --expect-fail nak_valid
+
+# Unit tests of the CRC and FEC units against the reference model's vectors
+unit:
+	@echo "==> CRC and FEC unit tests"
+	tests/unit/run.sh
+
+# Protocol models, outside CI
+model:
+	model/run.sh
+
+# Continuous integration: bench and mutants run beside the layout steps, each on its own threads. Every step
+# runs; a layout step after a failed placement is counted as failed.
+CI_LAYOUT_STEPS := place eq-flow early check-floorplan scan-shift xprop unit
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@echo "==> ci step bench-mutants, beside the layout, log in $(BUILD)/ci/bench-mutants.log"
+	@$(MAKE) --no-print-directory bench-mutants > $(BUILD)/ci/bench-mutants.log 2>&1 & bench=$$!; \
+	passed=0; failed=0; layout=ok; \
+	for step in $(CI_LAYOUT_STEPS); do \
+	  echo "==> ci step $$step"; \
+	  if [ $$layout != ok ]; then \
+	    echo "ci step $$step: not run, the placement failed"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "ci step $$step: FAILED"; failed=$$((failed + 1)); if [ $$step = place ]; then layout=failed; fi; fi; \
+	done; \
+	echo "==> ci step bench-mutants, waiting"; \
+	if wait $$bench; then passed=$$((passed + 1)); else echo "ci step bench-mutants: FAILED"; failed=$$((failed + 1)); fi; \
+	cat $(BUILD)/ci/bench-mutants.log; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/eq $(FLOW_DIR)
+
+FORCE:
