@@ -254,6 +254,7 @@ module frx #(
   logic          corrected_valid;
   logic          corrected_half;
   logic [1023:0] corrected_data;
+  logic [1023:0] corrected_crc_data;
   logic          uncorrectable;
   logic          even_changed;
   logic          odd_changed;
@@ -280,6 +281,7 @@ module frx #(
     .out_valid     (corrected_valid),
     .out_half      (corrected_half),
     .out_data      (corrected_data),
+    .crc_data      (corrected_crc_data),
     .uncorrectable (uncorrectable),
     .even_changed  (even_changed),
     .odd_changed   (odd_changed)
@@ -294,7 +296,7 @@ module frx #(
     .clk           (core_clock),
     .in_valid      (corrected_valid),
     .in_half       (corrected_half),
-    .in_data       (corrected_data),
+    .in_data       (corrected_crc_data),
     .out_valid     (post_crc_valid),
     .out_half      (post_crc_half),
     .out_remainder (post_crc_remainder)

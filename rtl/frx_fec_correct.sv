@@ -13,6 +13,7 @@ module frx_fec_correct #(
   output logic          out_valid,
   output logic          out_half,
   output logic [1023:0] out_data,
+  output logic [1023:0] crc_data,
   output logic          uncorrectable,
   output logic          even_changed,
   output logic          odd_changed
@@ -221,11 +222,14 @@ module frx_fec_correct #(
     end
   end
 
-  // Register the corrected half and the flags
+  // Register the corrected half and the flags. crc_data is a second copy for the post-FEC CRC
+  // tree alone, because each bit feeds about half of its 48 remainder trees and that fanout
+  // would otherwise slow every corrected bit on its way to the output and the hold buffer.
   always_ff @(posedge clk) begin
     out_valid     <= apply_valid;
     out_half      <= apply_half;
     out_data      <= corrected;
+    crc_data      <= corrected;
     uncorrectable <= |apply_uncorrectable;
     even_changed  <= |apply_even_changed;
     odd_changed   <= |apply_odd_changed;
