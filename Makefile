@@ -205,9 +205,8 @@ $(BUILD)/scan/frx_placed.v: $(FLOW_DIR)/4_3_place.odb
 scan-shift: $(SCAN_NETLIST)
 	@echo "==> scan shift test on $(SCAN_NETLIST)"
 	POPPY=$(POPPY) THREADS=$(THREADS) python3 scripts/scan_shift.py $(SCAN_NETLIST)
-	@echo "==> scan shift test on a chain table with chain 7 one flop short"
-	POPPY=$(POPPY) THREADS=$(THREADS) python3 scripts/scan_shift.py $(SCAN_NETLIST) \
-	  --chains tests/cases/scan_chains_short.tsv --expect-fail 7
+	@echo "==> scan shift test expecting chain 7 one flop short, a planted fault"
+	POPPY=$(POPPY) THREADS=$(THREADS) python3 scripts/scan_shift.py $(SCAN_NETLIST) --short-chain 7 --expect-fail 7
 
 # Reset X-propagation test of the RTL, and of a copy with a planted bug
 xprop:

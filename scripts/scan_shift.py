@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--chains", default=ROOT / "build/flow/scan_chains.tsv", type=Path, help="chain table")
     parser.add_argument("--build", default=ROOT / "build/scan", type=Path, help="work folder")
     parser.add_argument("--expect-fail", default="", help="comma-separated chains that must fail")
+    parser.add_argument("--short-chain", type=int, help="plant a fault: expect this chain one flop short")
     args = parser.parse_args()
 
     # Read the chain table
@@ -70,6 +71,11 @@ def main():
     if not netlist.is_file():
         sys.exit(f"FAIL: no netlist {netlist}")
     lengths, domains = read_lengths(args.chains)
+    label = args.chains.stem
+    if args.short_chain is not None:
+        lengths[args.short_chain] -= 1
+        label += f"_short{args.short_chain}"
+        print(f"planted fault: chain {args.short_chain} expected one flop short")
     print(f"chain table {args.chains}: {len(lengths)} chains, {sum(lengths.values())} flops")
     for domain in sorted(set(domains.values())):
         counts = [lengths[chain] for chain in sorted(domains) if domains[chain] == domain]
@@ -83,7 +89,6 @@ def main():
 
     # Write the cell models and the file list
     build = args.build
-    label = args.chains.stem
     flavours, cells = write_cells(netlist, build / "cells")
     print(f"cell models for flavours {' '.join(flavours)} in {build / 'cells'}")
     files = cells + sorted((ROOT / "rtl/ram_models").glob("*.sv"))
