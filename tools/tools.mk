@@ -66,3 +66,10 @@ netlist_from_db = printf '%s\n' 'read_db $1' 'write_verilog -remove_cells {TAPCE
 
 # $(call simulate,FILELIST,TOP,SEED): four-state simulation
 simulate = $(POPPY) sim -f $1 --top $2 --seed $3
+
+# Environment of the scripts that run the simulator through tools/simulate.sh
+SIM_ENV = POPPY=$(POPPY) THREADS=$(THREADS)
+
+# $(call measure,SCRIPT,LOG): a measurement script on a layout database, its report echoed
+measure = $(LAYPNR) -exit -no_splash -threads $(THREADS) $1 > $2 2>&1 || { tail -n 40 $2; exit 1; }; \
+  sed -n '/^loaded /,$$p' $2
