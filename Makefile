@@ -23,7 +23,7 @@ endif
 RTL_FILES := $(filter-out rtl/ram_models/%,$(DESIGN_FILES))
 
 .PHONY: all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
-  check-floorplan image scan-shift xprop unit ci signoff clean FORCE
+  check-floorplan image route scan-shift xprop unit ci signoff clean FORCE
 all: synth
 
 # $(call content_stamp,STAMP,FILES,SETTINGS): rewrite STAMP only when the content of FILES or SETTINGS changes,
@@ -100,8 +100,10 @@ eq: $(EQ_SYNTH)/passed
 # Layout stages, in order, each from the database of the one before
 FLOW_DIR := $(BUILD)/flow
 FLOW_STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_1_place_initial:place_initial \
-  4_2_scan_stitch:scan_stitch 4_3_place:place
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/config.mk $(FUNC_SDC)
+  4_2_scan_stitch:scan_stitch 4_3_place:place 5_1_cts:cts 5_2_grt:global_route 5_3_shift_hold:shift_hold \
+  5_4_route:route 5_5_eco:eco 6_final:final
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/config.mk flow/clock_tools.tcl flow/merge_gds.py $(FUNC_SDC) \
+  $(SHIFT_SDC)
 
 # $(call flow_stage,STAGE,SCRIPT,INPUT)
 define flow_stage
@@ -121,6 +123,11 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(word 1,$(subst :, ,$(s
   $(eval flow_input := $(FLOW_DIR)/$(word 1,$(subst :, ,$(stage))).odb))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+# Clock tree, routing, ECO, fill and the final views
+route: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb ;
 
 # Placed timing; fails on a constraint that matches nothing or on an unconstrained endpoint
 $(FLOW_DIR)/reports/placed_summary.txt: $(FLOW_DIR)/4_3_place.odb flow/report_placed.tcl
@@ -191,9 +198,29 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config tests/cases/floorplan_bad.mk \
 	  --stage floorplan --expect-fail settings,utilization,macro_orientation,macro_bands,keepouts,pin_sides
 
-signoff: $(SYNTH_NETLIST)
-	@echo "==> sign-off"
-	$(SIGNOFF)
+# Whole sign-off on the routed layout, then the project's own measurements of the targets that the
+# command does not measure; every step runs, and any failure fails the target
+OWN_DIR := $(BUILD)/own
+
+$(BUILD)/scan/frx_routed.v: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	@$(call netlist_from_db,$<,$@)
+
+signoff: $(FLOW_DIR)/6_final.odb $(BUILD)/scan/frx_routed.v
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	echo "==> sign-off"; $(SIGNOFF) || status=1; \
+	echo "==> clock insertion delay and skew at SS and FF"; \
+	{ $(call measure,scripts/clock_tree.tcl,$(OWN_DIR)/clock_tree.log); } || status=1; \
+	echo "==> hold-buffer share, SLVT share and utilization"; \
+	python3 scripts/cell_shares.py --def $(FLOW_DIR)/6_final.def || status=1; \
+	echo "==> clock offset record"; \
+	{ $(call measure,scripts/offset_record.tcl,$(OWN_DIR)/offset_record.log); } || status=1; \
+	echo "==> scan shift test on the routed netlist"; \
+	$(SIM_ENV) python3 scripts/scan_shift.py $(BUILD)/scan/frx_routed.v --build $(BUILD)/scan/routed || status=1; \
+	echo "==> reset X-propagation test"; \
+	$(SIM_ENV) scripts/xprop.sh || status=1; \
+	exit $$status
 
 # Scan shift test on the placed netlist, and on a chain table with a planted fault
 SCAN_NETLIST ?= $(BUILD)/scan/frx_placed.v
@@ -204,16 +231,16 @@ $(BUILD)/scan/frx_placed.v: $(FLOW_DIR)/4_3_place.odb
 
 scan-shift: $(SCAN_NETLIST)
 	@echo "==> scan shift test on $(SCAN_NETLIST)"
-	POPPY=$(POPPY) THREADS=$(THREADS) python3 scripts/scan_shift.py $(SCAN_NETLIST)
+	$(SIM_ENV) python3 scripts/scan_shift.py $(SCAN_NETLIST)
 	@echo "==> scan shift test expecting chain 7 one flop short, a planted fault"
-	POPPY=$(POPPY) THREADS=$(THREADS) python3 scripts/scan_shift.py $(SCAN_NETLIST) --short-chain 7 --expect-fail 7
+	$(SIM_ENV) python3 scripts/scan_shift.py $(SCAN_NETLIST) --short-chain 7 --expect-fail 7
 
 # Reset X-propagation test of the RTL, and of a copy with a planted bug
 xprop:
 	@echo "==> reset X-propagation test"
-	POPPY=$(POPPY) THREADS=$(THREADS) scripts/xprop.sh
+	$(SIM_ENV) scripts/xprop.sh
 	@echo "==> reset X-propagation test on RTL with a register left without reset"
-	POPPY=$(POPPY) THREADS=$(THREADS) scripts/xprop.sh --patch tests/cases/xprop_no_reset.patch --expect-fail nak_valid
+	$(SIM_ENV) scripts/xprop.sh --patch tests/cases/xprop_no_reset.patch --expect-fail nak_valid
 
 # Unit tests of the CRC and FEC units against the reference model's vectors
 unit:
