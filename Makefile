@@ -101,7 +101,7 @@ eq: $(EQ_SYNTH)/passed
 FLOW_DIR := $(BUILD)/flow
 FLOW_STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_1_place_initial:place_initial \
   4_2_scan_stitch:scan_stitch 4_3_place:place 5_1_cts:cts 5_2_grt:global_route 5_3_shift_hold:shift_hold \
-  5_4_route:route 5_5_eco:eco 6_final:final
+  5_4_route:route 5_5_eco:eco 5_6_eco_shift:eco_shift 6_final:final
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/config.mk flow/clock_tools.tcl flow/merge_gds.py $(FUNC_SDC) \
   $(SHIFT_SDC)
 

@@ -5,6 +5,7 @@ export DESIGN_NAME ?= frx
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export SYNTH_NETLIST_FILES ?= build/synth/frx/frx.v
 export SDC_FILE ?= constraints/frx_func.sdc
+export SHIFT_SDC_FILE ?= constraints/frx_shift.sdc
 export RESULTS_DIR ?= build/flow
 export REPORTS_DIR ?= build/flow/reports
 export LOG_DIR ?= build/flow/logs
@@ -38,6 +39,34 @@ export PLACE_DENSITY ?= 0.55
 export MIN_ROUTING_LAYER ?= M2
 export MAX_ROUTING_LAYER ?= M7
 export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+
+# Clock tree
+export CTS_WIRE_LAYER ?= M5
+export CTS_BUF_CELL ?= BUFx12_ASAP7_75t_SL
+export CTS_DELAY_CELL ?= BUFx12_ASAP7_75t_SL
+export CTS_GATE_CELLS ?= ICGx*_ASAP7_75t_*
+export CTS_CLUSTER_SIZE ?= 30
+export CTS_MAX_SKEW ?= 60
+export CTS_PORT_BUF_CELL ?= BUFx4f_ASAP7_75t_SL
+export CTS_TAP_CELL ?= BUFx12_ASAP7_75t_SL
+export CTS_BRANCH_CELLS ?= BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_BRANCH_SKEW ?= 20
+export CTS_BRANCH_DISTANCE ?= 200
+export CTS_OFFSET_TOLERANCE ?= 8
+export CTS_BALANCE_TOLERANCE ?= 20
+export CTS_SCAN_STAGES ?= 6
+export PORT_BUF_CELL ?= BUFx3_ASAP7_75t_L
+export SETUP_SLACK_MARGIN ?= 10
+export HOLD_SLACK_MARGIN ?= 10
+
+# Routing
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5
+
+# Final views
+export FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export GDS_ALLOW_EMPTY ?= fake.*
+export KLAYOUT_CMD ?= klayout
 
 # Picture
 export IMAGE_DEF ?= build/flow/4_3_place.def
