@@ -184,8 +184,8 @@ mutants:
 
 # Bench and mutants in one run, for CI
 bench-mutants:
-	@echo "==> bench and mutants"
-	$(SIGNOFF) --only lock,design,bench,mutants
+	@echo "==> bench, coverage and mutants"
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 early: $(PLACED_DEF)
 	@echo "==> early sign-off on $(PLACED_DEF)"
@@ -262,7 +262,7 @@ ci:
 	passed=0; failed=0; layout=ok; \
 	for step in $(CI_LAYOUT_STEPS); do \
 	  echo "==> ci step $$step"; \
-	  if [ $$layout != ok ]; then \
+	  if [ $$layout != ok ] && [ $$step != xprop ] && [ $$step != unit ]; then \
 	    echo "ci step $$step: not run, the placement failed"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
