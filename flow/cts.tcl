@@ -67,6 +67,24 @@ foreach {clock mux} $muxes {
   }
 }
 
+# Repeat the static inputs of each mux halfway from their drivers, since the mux now stands far from
+# where placement left it and a select wire across the die breaks the slew limit, case analysis or not
+foreach {clock mux} $muxes {
+  lassign [location $mux] mux_x mux_y
+  foreach iterm [$mux getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]]} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [location [$driver getInst]] x y
+      if {abs($x - $mux_x) + abs($y - $mux_y) > $::env(CTS_MUX_REPEAT_DISTANCE)} {
+        insert_buffer -buffer_cell $::env(PORT_BUF_CELL) -load_pins [sta::db_to_sta_pin $iterm] -buffer_name repeat \
+          -net_name net -location [list [expr {($x + $mux_x) / 2}] [expr {($y + $mux_y) / 2}]]
+      }
+    }
+  }
+}
+
 # Buffer the inputs that placement leaves bare, beside their pins: each clock port ahead of its mux,
 # and the scan inputs, which the functional constraints hold at 0
 unset_dont_use $::env(CTS_PORT_BUF_CELL)
