@@ -12,11 +12,10 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 set hold [expr {min([sta::worst_slack -min -scene ff], [sta::worst_slack -min -scene ss])}]
 puts [format "routed shift: worst hold %.1f ps" $hold]
 
-# Pad only the ends that miss the margin, then route their nets again in place. The margin is wider
-# than the functional ECO's, because sign-off's extraction read the APB input paths in shift 9 ps
-# worse than this session's. Shift setup has
+# Pad only the ends that miss the margin, then route their nets again in place. Shift setup has
 # several ns to spare, and the functional mode does not time these paths at all or, at the input
-# registers, with more than the hold cells take.
+# registers, with more than the hold cells take. The margin is wider than the functional ECO's,
+# because sign-off's extraction read the APB input paths in shift 9 ps worse than this session's.
 if {$hold < $::env(ECO_SHIFT_HOLD_MARGIN)} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN) -hold_missed_only
