@@ -2,16 +2,20 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Setup figures are at SS with the functional
-constraints and hold figures at FF, both in ps and by the flow's own timing. Placed rows use ideal
-clocks and wires estimated from placement. The overflow column counts gcell edges over the full track
-capacity after global routing. The RAM timing views are typical-only, so every figure that includes a
-RAM path is an estimate. The record named in the last column is a file of this folder with that title.
+constraints and hold figures the worst of both modes at FF and SS, in ps. Rows R and P give the flow's
+own timing, rows SO sign-off's. Placed rows use ideal clocks and wires estimated from placement. The
+overflow column counts gcell edges over the full track capacity after global routing. The RAM timing
+views are typical-only, so every figure that includes a RAM path is an estimate. The record named in
+the last column is a file of this folder with that title.
 
-===  =============  ========================================  =============  ====  ========  ====================  ===  =============  =======================================
-Run  Stage reached  Netlist                                   WNS            TNS   Hold WNS  Overflow              DRC  Std-cell area  Record
-===  =============  ========================================  =============  ====  ========  ====================  ===  =============  =======================================
-S1   synthesis      FEC_STAGES 3, 88,035 cells                -5 (estimate)  n/a   n/a       n/a                   n/a  12,350 um2     First synthesis and the FEC stage count
-P1   placement      S1                                        +4.2           0     -6.4      0 over full capacity  n/a  15,515 um2     First placement
-P2   placement      FEC_STAGES 2, 87,684 cells                -54.0          -891  -6.9      not run               n/a  not recorded   First synthesis and the FEC stage count
-R1   routed         FEC_STAGES 2 with CRC copy, 90,041 cells  +64.3          0     +5.8      0 over full capacity  0    16,766 um2     First routed build
-===  =============  ========================================  =============  ====  ========  ====================  ===  =============  =======================================
+====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================
+Run   Stage reached    Netlist                                   WNS            TNS   Hold WNS      Overflow              DRC           Std-cell area  Record
+====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================
+S1    synthesis        FEC_STAGES 3, 88,035 cells                -5 (estimate)  n/a   n/a           n/a                   n/a           12,350 um2     First synthesis and the FEC stage count
+P1    placement        S1                                        +4.2           0     -6.4          0 over full capacity  n/a           15,515 um2     First placement
+P2    placement        FEC_STAGES 2, 87,684 cells                -54.0          -891  -6.9          not run               n/a           not recorded   First synthesis and the FEC stage count
+R1    routed           FEC_STAGES 2 with CRC copy, 90,041 cells  +64.3          0     +5.8          0 over full capacity  0             16,766 um2     First routed build
+SO1   sign-off         R1                                        +80.5          0     -3.9 (shift)  n/a                   not reported  16,766 um2     First whole sign-off
+R2    routed           as R1                                     +23.6          0     +6.0          0 over full capacity  0             16,978 um2     Second routed build
+SO1b  sign-off timing  R2                                        +38.9          0     +7.9          n/a                   n/a           16,978 um2     First whole sign-off
+====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================

@@ -36,14 +36,60 @@ power          6 of 7        2721 s  activity from a run without cell delays; RA
                                      Liberty and the macro figures state, so power is an estimate
 =============  ============  ======  ================================================================
 
+Timing, electrical and drop
+---------------------------
+
+========  ============  ======  ====================================================================
+Check     Items passed  Time    Result
+========  ============  ======  ====================================================================
+slack     41 of 42      3169 s  ``fail hold/shift/FF: -0.003904 ns (at least 0), apb_pwdata[19] to
+                                u_apb.map_hi_reg[19]$_DFFE_PP_/D; 12 of 38096 endpoints miss``
+electric  11 of 13      3161 s  ``fail slew/func/SS: 5 pins over; worst _123557_/A1 0.3641 ns (at
+                                most 0.32)``, the same in shift
+corners   11 of 12      3169 s  passed on its real items; one set of RC rules serves SS and FF
+parasit.  3 of 4        3164 s  passed on its real items
+ir        2 of 3        3194 s  passed: 1.45% on VDD and 1.35% on VSS at 248 mW, fed over the M9
+                                pin shapes
+========  ============  ======  ====================================================================
+
+The worst slacks by mode and corner, in ps, from the run's own reports:
+
+=====  ======  ======  ======
+Mode   Corner  Setup   Hold
+=====  ======  ======  ======
+func   SS      +80.5   +23.3
+func   FF      +330.6  +5.6
+shift  SS      +694.3  +12.1
+shift  FF      +846.9  -3.9
+=====  ======  ======  ======
+
+The two misses led to the second routed build R2, whose record gives the cause and fix of each.
+``signoff run --only slack,electrical`` on R2 (run SO1b, 25 minutes at six jobs) then read:
+
+=====  ======  ======  ======
+Mode   Corner  Setup   Hold
+=====  ======  ======  ======
+func   SS      +38.9   +25.5
+func   FF      +342.8  +10.4
+shift  SS      +640.8  +10.5
+shift  FF      +822.4  +7.9
+=====  ======  ======  ======
+
+Every slack item passed. The electrical check still found five pins over the slew limit on the same
+select net, now at most 330.5 ps against 320 ps::
+
+    fail slew/func/SS: 5 pins over; worst repeat26251/A 0.3305 ns (at most 0.32), _095844_/A 0.3288 ns (at most 0.32)
+
+One repeater halfway is not enough, because the driver's half of the net still carries a long wire.
+A strong buffer at the net's source is the next attempt.
+
 Checks not yet reported
 -----------------------
 
-Timing (slack, clocks, electrical, sdc, constrained, exceptions, corners, parasitics), drc, ir,
-routing, macros, goals and record had not reported when this record was written, 47 minutes into the
-run. They stand in the pending list with the best figure that another run gives. An earlier trial of
-the timing group on a routed build of the three-stage netlist took 90 minutes and ended with the clocks
-check stopped by its time-out after 60 minutes, so the timing group is expected to be the last to end.
+clocks, drc, routing, macros, sdc, constrained, exceptions, goals and record had not reported when this
+record was written, 95 minutes into the run. They stand in the pending list with the best figure that
+another run gives. An earlier trial of the timing group on a routed build of the three-stage netlist
+ended with the clocks check stopped by its time-out after 60 minutes.
 
 What follows
 ------------
