@@ -83,13 +83,14 @@ select net, now at most 330.5 ps against 320 ps::
 One repeater halfway is not enough, because the driver's half of the net still carries a long wire.
 A strong buffer at the net's source is the next attempt.
 
-Checks not yet reported
------------------------
+Later checks
+------------
 
-clocks, drc, routing, macros, sdc, constrained, exceptions, goals and record had not reported when this
-record was written, 95 minutes into the run. They stand in the pending list with the best figure that
-another run gives. An earlier trial of the timing group on a routed build of the three-stage netlist
-ended with the clocks check stopped by its time-out after 60 minutes.
+clocks (16 of 17), constrained (19 of 20), sdc (25 of 26) and exceptions (3 of 4) reported after
+106 minutes, each passed on its real items and failed only on its stale pending row. The constrained
+check notes that the three resets are timed by their maximum delay alone, with no port budget, as
+intended. drc, routing, macros, goals and record had not reported when this record was written, and
+stand in the pending list.
 
 What follows
 ------------
