@@ -15,7 +15,7 @@ S1    synthesis        FEC_STAGES 3, 88,035 cells                -5 (estimate)  
 P1    placement        S1                                        +4.2           0     -6.4          0 over full capacity  n/a           15,515 um2     First placement
 P2    placement        FEC_STAGES 2, 87,684 cells                -54.0          -891  -6.9          not run               n/a           not recorded   First synthesis and the FEC stage count
 R1    routed           FEC_STAGES 2 with CRC copy, 90,041 cells  +64.3          0     +5.8          0 over full capacity  0             16,766 um2     First routed build
-SO1   sign-off         R1                                        +80.5          0     -3.9 (shift)  n/a                   not reported  16,766 um2     First whole sign-off
+SO1   sign-off         R1                                        +80.5          0     -3.9 (shift)  n/a                   0 judged      16,766 um2     First whole sign-off
 R2    routed           as R1                                     +23.6          0     +6.0          0 over full capacity  0             16,978 um2     Second routed build
 SO1b  sign-off timing  R2                                        +38.9          0     +7.9          n/a                   n/a           16,978 um2     First whole sign-off
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================

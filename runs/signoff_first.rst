@@ -86,11 +86,13 @@ A strong buffer at the net's source is the next attempt.
 Later checks
 ------------
 
-clocks (16 of 17), constrained (19 of 20), sdc (25 of 26) and exceptions (3 of 4) reported after
-106 minutes, each passed on its real items and failed only on its stale pending row. The constrained
-check notes that the three resets are timed by their maximum delay alone, with no port budget, as
-intended. drc, routing, macros, goals and record had not reported when this record was written, and
-stand in the pending list.
+The run ended after 125 minutes with ``SIGNOFF FAIL``, every failure but slack, electrical and record
+being a stale pending row. clocks (16 of 17), constrained (19 of 20), sdc (25 of 26), exceptions
+(3 of 4), drc (3 of 4), macros (11 of 12) and routing (5 of 6) passed on their real items, and goals
+passed (128 GB/s). The drc deck ran on 134 of the die's 667 windows, and its 145,054 markers lie in
+16 rules that stock blocks break too, which are not judged. The constrained check notes that the three
+resets are timed by their maximum delay alone, as intended. record found no ``runs/signoff.csv``.
+The run reported 247.8 mW, 1.69 m of signal wire and 16,766 um2 of cell area.
 
 What follows
 ------------
