@@ -43,6 +43,12 @@ detailed route violations                0                     0
 signal wire                              1.69 m                1.73 m
 =======================================  ====================  ====================
 
+A shift-mode variant of the clock script, run on R2 but not yet in the repository, measured
+scan_clk, which drives every tree in mode shift: 506.9 ps mean and 529.1 ps latest at SS (330.7 and
+347.6 ps at FF), 36.3 ps of skew. That misses the 350 ps insertion limit, which holds for every clock.
+scan_clk crosses a chain of six buffers from its south port to the three clock muxes, which the clock
+stage moves to the functional clock ports, before the functional trees begin.
+
 The setup figure moved by 40 ps with a change that touched only the mux select nets and the hold cells.
 The clock tree and repair were redone from the placed database, and their result is that sensitive. The
 sign-off timing of R2 is recorded in *First whole sign-off*.
