@@ -283,6 +283,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
 VIEWS_ENV = RESULTS_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR)
+GATED_REFERENCE_SDC = $(VIEWS_DIR)/planted/$(TOP)_shift_ss_gated_reference.sdc
 
 # $(call read_views,SETTINGS,LOG): one read-back session, its figures echoed
 read_views = $1 $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/read_views.tcl > $2 2>&1 || \
@@ -326,6 +327,10 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $
 	@$(call read_views_fails,$(VIEWS_ENV) READ_VIEWS=block VIEWS_CORNER=ss VIEWS_LEF=tests/cases/views_truncated.lef,$(VIEWS_DIR)/logs/read_truncated.log,abstract)
 	@echo "==> read-back of constraints left unresolved, a planted fault"
 	@$(call read_views_fails,$(VIEWS_ENV) READ_VIEWS=constraints VIEWS_CORNER=ss VIEWS_MODE=func VIEWS_SDC=tests/cases/views_unresolved.sdc,$(VIEWS_DIR)/logs/read_unresolved.log,constraints tests/cases/views_unresolved.sdc do not stand alone)
+	@echo "==> read-back of shift constraints with the reference left below a clock gate, a planted fault"
+	@$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_CORNER=ss VIEWS_MODE=shift VIEWS_KEEP_REFERENCE=1 \
+	  $(call router,flow/views.tcl,$(VIEWS_DIR)/logs/constraints_gated_reference.log)
+	@$(call read_views_fails,$(VIEWS_ENV) READ_VIEWS=constraints VIEWS_CORNER=ss VIEWS_MODE=shift VIEWS_SDC=$(GATED_REFERENCE_SDC),$(VIEWS_DIR)/logs/read_gated_reference.log,constraints $(GATED_REFERENCE_SDC): reference register without a rising clock edge)
 
 # Layout measurements on a routed build: hold cells told by the stage that adds them, the cells that
 # the layout adds by kind, and the path classes at SS and FF. MEASURED_FLOW names another build's

@@ -1,6 +1,7 @@
 # Hand-off views
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_tools.tcl]
 set platform $::env(PLATFORM_DIR)
 set design $::env(DESIGN_NAME)
 set views $::env(VIEWS_DIR)
@@ -33,6 +34,36 @@ proc load_parasitics {} {
   read_spef $::views/${::design}_$::corner.spef
 }
 
+# Rising clock arrival at a register's clock pin, midway between early and late, in ps
+proc rising_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Whether a clock gate lies anywhere up the clock path of a pin
+proc behind_clock_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [behind_clock_gate $input]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 switch $step {
   abstract {
     # Write the abstract: outline, pins, obstructions and the supply straps
@@ -53,8 +84,48 @@ switch $step {
     load_parasitics
     set mode $::env(VIEWS_MODE)
     read_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
-    write_sdc $views/${design}_${mode}_$corner.sdc
-    puts "saved $views/${design}_${mode}_$corner.sdc"
+    set sdc_file $views/${design}_${mode}_$corner.sdc
+    set keep_reference [expr {[info exists ::env(VIEWS_KEEP_REFERENCE)] && $::env(VIEWS_KEEP_REFERENCE)}]
+    if {$keep_reference} {
+      # Leave the reference where it is, a planted fault for the read-back
+      file mkdir $views/planted
+      set sdc_file $views/planted/${design}_${mode}_${corner}_gated_reference.sdc
+    }
+    write_sdc $sdc_file
+    puts "saved $sdc_file"
+
+    # Move a port budget's reference off a gated register. OpenSTA passes no clock edge through a clock
+    # gate whose test enable is held at 1, so in shift such a reference would leave every port untimed.
+    set input [open $sdc_file]
+    set text [read $input]
+    close $input
+    set replaced {}
+    set names [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]
+    foreach reference [lsort -unique $names] {
+      regexp {\{([^\}]+)\}} $reference -> name
+      set pin [get_pins $name]
+      if {$keep_reference || $mode ne "shift" || ![behind_clock_gate [sta::sta_to_db_pin $pin]]} continue
+      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      set target [rising_arrival $pin]
+      set best ""
+      foreach candidate [register_clock_pins $clock] {
+        if {[behind_clock_gate [sta::sta_to_db_pin $candidate]]} continue
+        set distance [expr {abs([rising_arrival $candidate] - $target)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "no register of $clock outside the clock gates to take the reference from $name"
+      }
+      lappend replaced $reference "-reference_pin \[get_pins \{[get_full_name $best]\}\]"
+      puts [format "reference %s is below a clock gate, moved to %s, %.1f ps away" $name \
+        [get_full_name $best] $best_distance]
+    }
+    set output [open $sdc_file w]
+    puts -nonewline $output [string map $replaced $text]
+    close $output
   }
 
   model {

@@ -441,6 +441,26 @@ if {$part eq "constraints"} {
   }
   figure "constraints: clocks [join [lmap clock [all_clocks] {get_name $clock}] { }]"
 
+  # Each port budget's reference register must see a rising clock edge, or its ports go untimed
+  set input [open $sdc]
+  set names [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read $input]]
+  close $input
+  set references [lsort -unique [lmap {-> name} $names {set name}]]
+  set unclocked {}
+  foreach name $references {
+    with_output_to_variable text [list report_arrival -digits 3 [get_pins $name]]
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:[-0-9.]+} $text]} {
+      lappend unclocked $name
+    }
+  }
+  figure "constraints: [llength $references] reference registers, [llength $unclocked] of them without a rising clock edge"
+  if {[llength $unclocked]} {
+    fault "constraints $sdc: reference register without a rising clock edge: [join [lrange $unclocked 0 2] {, }]"
+  }
+  set from_inputs [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  set to_outputs [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  figure "timing: [llength $from_inputs] endpoints timed from inputs, [llength $to_outputs] of [llength [all_outputs]] outputs timed"
+
   # Timing as the top level will see it
   foreach side {max min} check {setup hold} {
     set slack [sta::format_time [sta::worst_slack_cmd $side] 1]
