@@ -289,6 +289,10 @@ GATED_REFERENCE_SDC = $(VIEWS_DIR)/planted/$(TOP)_shift_ss_gated_reference.sdc
 read_views = $1 $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/read_views.tcl > $2 2>&1 || \
   { tail -n 30 $2; exit 1; }; sed -n '/^read-back of /,$$p' $2
 
+# $(call abstract_route,SETTINGS,LOG): the routing trial of the abstract, its figures echoed
+abstract_route = $1 $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/abstract_route.tcl > $2 2>&1 || \
+  { tail -n 30 $2; exit 1; }; sed -n '/^abstract route of /,$$p' $2
+
 # $(call read_views_fails,SETTINGS,LOG,FAULT): a read-back session that must fail, and on the named fault
 read_views_fails = if $1 $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/read_views.tcl > $2 2>&1; then \
   echo "read-back passed a planted fault, see $2"; exit 1; fi; grep -F 'read-back failed: $3' $2
@@ -323,6 +327,13 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $
 	    $(call read_views,$(VIEWS_ENV) READ_VIEWS=constraints VIEWS_CORNER=$$corner VIEWS_MODE=$$mode,$(VIEWS_DIR)/logs/read_$${mode}_$$corner.log); \
 	  done; \
 	done
+	@echo "==> top-level routing trial of the abstract"
+	@$(call abstract_route,$(VIEWS_ENV),$(VIEWS_DIR)/logs/abstract_route.log)
+	@echo "==> top-level routing trial of the abstract with its pins under obstructions, a planted fault"
+	@if $(VIEWS_ENV) VIEWS_LEF=$(VIEWS_DIR)/planted/$(TOP)_covered.lef ROUTE_REPORT_DIR=$(VIEWS_DIR)/planted \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/abstract_route.tcl > $(VIEWS_DIR)/logs/abstract_route_covered.log 2>&1; then \
+	  echo "the routing trial passed a planted fault, see $(VIEWS_DIR)/logs/abstract_route_covered.log"; exit 1; fi; \
+	  grep -F 'abstract route failed: ' $(VIEWS_DIR)/logs/abstract_route_covered.log
 	@echo "==> read-back of a truncated abstract, a planted fault"
 	@$(call read_views_fails,$(VIEWS_ENV) READ_VIEWS=block VIEWS_CORNER=ss VIEWS_LEF=tests/cases/views_truncated.lef,$(VIEWS_DIR)/logs/read_truncated.log,abstract)
 	@echo "==> read-back of constraints left unresolved, a planted fault"

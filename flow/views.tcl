@@ -69,6 +69,18 @@ switch $step {
     # Write the abstract: outline, pins, obstructions and the supply straps
     write_abstract_lef $views/$design.lef
     puts "saved $views/$design.lef"
+
+    # Clear the obstructions off the pins. The block's own wire overlaps each pin on the pin's layer,
+    # and the grown shapes merge every run of pins into one strip, so a top-level router finds no way
+    # in. A second abstract without growth gives the exact metal along the edges.
+    set exact $views/logs/${design}_exact.lef
+    file mkdir [file dirname $exact]
+    write_abstract_lef -bloat_factor 0 $exact
+    file mkdir $views/planted
+    file copy -force $views/$design.lef $views/planted/${design}_covered.lef
+    exec python3 [file join [file dirname [info script]] .. scripts open_abstract_pins.py] \
+      --tech $platform/lef/asap7_tech_1x_201209.lef --exact $exact $views/$design.lef >@ stdout
+    file delete $exact
   }
 
   parasitics {
