@@ -121,8 +121,9 @@ parasitics                         ``frx_ss.spef``, ``frx_ff.spef``          one
                                                                              extraction model, so both hold the same values;
                                                                              read on the netlist
 LEF abstract                       ``frx.lef``                               outline, every signal pin on M4 or M5 at its edge,
-                                                                             obstructions, VDD and VSS on the M9 straps; read,
-                                                                             pins compared with the netlist
+                                                                             obstructions cleared off the pins, VDD and VSS on
+                                                                             the M9 straps; read, pins compared with the
+                                                                             netlist, and routed to in a top-level trial
 timing model, mode func            ``frx_ss.lib``, ``frx_ff.lib``            written from constraints without a driving cell;
                                                                              read and linked in a wrapper, arcs counted
 constraints                        ``frx_func_ss.sdc``, ``frx_func_ff.sdc``  standalone, every value a number, ps and fF; read
@@ -131,10 +132,22 @@ constraints                        ``frx_func_ss.sdc``, ``frx_func_ff.sdc``  sta
 offset record                      ``doc/clock_offsets.rst``                 *Clock offsets*, generated from the same database
 =================================  ========================================  ==================================================
 
+The abstract's obstructions follow the block's metal exactly within 1 um of each edge and are grown
+and merged further in. Each signal pin is cut out with its layer's minimum spacing on either side and
+one track pitch ahead of its inner end, so the last 0.05 um of the pin's own wire inside the block is
+left bare. Approach each pin from outside the block, on its own layer. The routing trial places the
+block in a top with an 8.64 um margin, wires 16 pins of every edge (first, last, the densest run of six
+and pins between) to the die edge and routes them with OpenROAD's router. It fails on any pin without
+an access point or any violation left, and it fails on the abstract as first written, whose merged
+obstructions covered every pin.
+
 The port budgets of the working constraints count from the mean clock arrival at the registers, which a
 helper of the sign-off installation computes. The standalone files carry that as a ``-reference_pin`` on
-a register near the mean arrival of each corner, so each corner has its own file. In mode shift that
-register sits below a clock gate that passes no rising edge with ``scan_en`` at 1, so OpenSTA times no
-shift input path from the standalone shift files. Time the shift inputs from the block's own sign-off
-instead. The timing model leaves out the exceptions with ``-to`` on ``scan_out``, so it is tighter
-there than the block.
+a register near the mean arrival of each corner, so each corner has its own file. OpenSTA passes no
+clock edge through a clock gate whose test enable is held at 1, so in mode shift the views step moves
+that reference to the register outside the clock gates whose arrival lies nearest, and the read-back
+fails on a reference register without a rising edge. For the same reason OpenSTA times no shift path
+that starts or ends at a register below a clock gate. On R5 the standalone shift files time 1201
+endpoints from the inputs and 65 of the 1099 outputs, so take the remaining shift outputs from the
+block's own sign-off. The timing model leaves out the exceptions with ``-to`` on ``scan_out``, so it is
+tighter there than the block.
