@@ -28,4 +28,7 @@ R4    routed           as T3, clean clone                        +32.6          
 SO2   sign-off         R4                                        +54.6          0     +10.6         n/a                   0 judged      17,017 um2     Closure by class
 R5    routed           as R4, port buffers back                  +45.9          0     +5.3          not recorded          0             16,661 um2     Closure by class
 SO3   sign-off         R5                                        +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Closure by class
+R6    routed           release commit b1a1594, clean clone       +45.9          0     +5.3          not recorded          0             16,661 um2     Release 1.0
+SO4   sign-off         R6, in make signoff                       +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Release 1.0
+SO5   release          R6b, a second clean clone equal to R6     +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Release 1.0
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================
