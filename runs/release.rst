@@ -90,3 +90,8 @@ path*, section Sequence numbers and NAKs). This catches the control mutant that 
 Before it, SO4 and SO5 read 16 of 20 in the control draw. The three control survivors and the
 equivalent deskew mutant stay, as the README explains. The bench's twelve runs take about 4 s together,
 and the workload run prints the same throughput as before.
+
+The offset record's generator now compares every number of the new record with the file as it stood
+before rewriting it, and says so in the record. Run on a copy of R6b, it printed ``115 numbers, 0 moved
+by more than 0.1`` against the regenerated file, and ``1 moved`` against a copy with one FF early value
+raised by 1 ps. The record's only change is that sentence.
