@@ -31,4 +31,6 @@ SO3   sign-off         R5                                        +57.3          
 R6    routed           release commit b1a1594, clean clone       +45.9          0     +5.3          not recorded          0             16,661 um2     Release 1.0
 SO4   sign-off         R6, in make signoff                       +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Release 1.0
 SO5   release          R6b, a second clean clone equal to R6     +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Release 1.0
+R7    routed           commit c45ffc8, clean clone, equal to R6  +45.9          0     +5.3          not recorded          0             16,661 um2     Release 1.0
+SO6   sign-off         R7, in make signoff                       +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Release 1.0
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================

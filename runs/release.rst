@@ -95,3 +95,17 @@ The offset record's generator now compares every number of the new record with t
 before rewriting it, and says so in the record. Run on a copy of R6b, it printed ``115 numbers, 0 moved
 by more than 0.1`` against the regenerated file, and ``1 moved`` against a copy with one FF early value
 raised by 1 ps. The record's only change is that sentence.
+
+R7 is ``make signoff`` from a clean checkout of commit c45ffc8, the last of these commits, in the same
+cleared environment and with the same command line as R6. Its final DEF and synthesized netlist have
+R6's digests. It exited 0 after 88 min 7 s, and its sign-off run SO6 ended::
+
+    PASS  mutants      2 of 2 items passed, 1347 s
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+    PASS  routing      5 of 5 items passed, 3950 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS frx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal SO4's. The offset record printed ``115 numbers, 0 moved by more than 0.1`` against the
+committed file. The views built and read back, the abstract routing trial passed, and all four planted
+view faults failed as they must. No release run was made on c45ffc8.
