@@ -8,6 +8,10 @@ overflow column counts gcell edges over the full track capacity after global rou
 views are typical-only, so every figure that includes a RAM path is an estimate. The record named in
 the last column is a file of this folder with that title.
 
+The global-route logs of R3 to R5 and T1 to T3 were not kept, so their overflow is unknown. R6 and R7,
+rebuilds of release 1.0, kept theirs: no gcell edge over the full capacity, and 10,343 edges over the
+adjusted capacity that global routing aims for.
+
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================
 Run   Stage reached    Netlist                                   WNS            TNS   Hold WNS      Overflow              DRC           Std-cell area  Record
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================
@@ -18,19 +22,19 @@ R1    routed           FEC_STAGES 2 with CRC copy, 90,041 cells  +64.3          
 SO1   sign-off         R1                                        +80.5          0     -3.9 (shift)  n/a                   0 judged      16,766 um2     First whole sign-off
 R2    routed           as R1                                     +23.6          0     +6.0          0 over full capacity  0             16,978 um2     Second routed build
 SO1b  sign-off timing  R2                                        +38.9          0     +7.9          n/a                   n/a           16,978 um2     First whole sign-off
-R3    routed           as R1, clocks entered mid-west            +49.2          0     +6.3          not recorded          0             not recorded   Clock entry and insertion delay
+R3    routed           as R1, clocks entered mid-west            +49.2          0     +6.3          not kept              0             not recorded   Clock entry and insertion delay
 SO2a  sign-off timing  R3                                        +57.1          0     +3.1 (shift)  n/a                   n/a           not recorded   Closure by class
-R3b   routed           as R3, clean clone                        +50.5          0     +5.2          not recorded          0             not recorded   Clock entry and insertion delay
-T1    routed           as R3, placement and trunk changes        +46.3          0     +5.3          not recorded          0             not recorded   Clock entry and insertion delay
-T2    routed           as T1, no clock port buffers              +39.7          0     +5.1          not recorded          0             not recorded   Clock entry and insertion delay
-T3    routed           as T2, stronger tree buffers              +32.6          0     +5.4          not recorded          0             17,017 um2     Clock entry and insertion delay
-R4    routed           as T3, clean clone                        +32.6          0     +5.4          not recorded          0             17,017 um2     Clock entry and insertion delay
+R3b   routed           as R3, clean clone                        +50.5          0     +5.2          not kept              0             not recorded   Clock entry and insertion delay
+T1    routed           as R3, placement and trunk changes        +46.3          0     +5.3          not kept              0             not recorded   Clock entry and insertion delay
+T2    routed           as T1, no clock port buffers              +39.7          0     +5.1          not kept              0             not recorded   Clock entry and insertion delay
+T3    routed           as T2, stronger tree buffers              +32.6          0     +5.4          not kept              0             17,017 um2     Clock entry and insertion delay
+R4    routed           as T3, clean clone                        +32.6          0     +5.4          not kept              0             17,017 um2     Clock entry and insertion delay
 SO2   sign-off         R4                                        +54.6          0     +10.6         n/a                   0 judged      17,017 um2     Closure by class
-R5    routed           as R4, port buffers back                  +45.9          0     +5.3          not recorded          0             16,661 um2     Closure by class
+R5    routed           as R4, port buffers back                  +45.9          0     +5.3          not kept              0             16,661 um2     Closure by class
 SO3   sign-off         R5                                        +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Closure by class
-R6    routed           release commit b1a1594, clean clone       +45.9          0     +5.3          not recorded          0             16,661 um2     Release 1.0
+R6    routed           release commit b1a1594, clean clone       +45.9          0     +5.3          0 over full capacity  0             16,661 um2     Release 1.0
 SO4   sign-off         R6, in make signoff                       +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Release 1.0
 SO5   release          R6b, a second clean clone equal to R6     +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Release 1.0
-R7    routed           commit c45ffc8, clean clone, equal to R6  +45.9          0     +5.3          not recorded          0             16,661 um2     Release 1.0
+R7    routed           commit c45ffc8, clean clone, equal to R6  +45.9          0     +5.3          0 over full capacity  0             16,661 um2     Release 1.0
 SO6   sign-off         R7, in make signoff                       +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Release 1.0
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================
