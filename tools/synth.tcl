@@ -10,6 +10,9 @@ set_thread_count $env(SYNTH_THREADS)
 # Read the slow corner; standard cells come first and set the units (ps, fF)
 read_liberty $env(SYNTH_LIBS)
 set_dont_use $env(SYNTH_DONT_USE)
+if {$env(SYNTH_FREED) ne ""} {
+  unset_dont_use $env(SYNTH_FREED)
+}
 
 # Keep every register of the text, under its own name and polarity
 set_register_policy keep

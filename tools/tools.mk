@@ -18,16 +18,19 @@ SYNTH_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fake
 SYNTH_LIBS := $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 
 # Flip-flops without a scan twin, latches and scan cells stay out of the mapped netlist, because scan
-# flops replace the plain ones in layout. The weak xp cells are barred as in layout, where repair can't
-# resize them.
+# flops replace the plain ones in layout. The weak xp cells are barred as in layout.
 SYNTH_DONT_USE := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+# The half-drive XOR and XNOR gates stay usable: a fifth smaller than the x2 ones, they suit the CRC and
+# FEC trees, and layout repair sizes them up where a path needs it
+SYNTH_FREED := XOR2xp5_* XNOR2xp5_*
 
 # Folder that holds the port-budget helper the constraints source
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
 # $(call synthesize,TOP,SDC,OUT,FILES,PARAMETERS,KEEP)
 synthesize = SYNTH_TOP='$1' SYNTH_SDC='$2' SYNTH_OUT='$3' SYNTH_FILES='$4' SYNTH_PARAMETERS='$5' \
-  SYNTH_KEEP='$6' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_KEEP='$6' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_FREED='$(SYNTH_FREED)' \
   SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' SYNTH_THREADS='$(THREADS)' \
   $(GATESYN) tools/synth.tcl > $3/synth.log 2>&1 || { tail -n 30 $3/synth.log; exit 1; }; \
   grep -E 'FLOW-04[0-2]|PROOF-001' $3/synth.log || true
