@@ -44,7 +44,7 @@ SYNTH_PARAMETERS := $(if $(FEC_STAGES),FEC_STAGES=$(FEC_STAGES))
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_PARAMETERS) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
+	$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_PARAMETERS) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_FREED))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "==> synthesis of $(TOP) $(SYNTH_PARAMETERS)"
@@ -55,7 +55,7 @@ UNITS := frx_crc48 frx_fec_syndrome
 
 define unit_rules
 $(BUILD)/synth/$1/inputs.sha: FORCE
-	$$(call content_stamp,$$@,rtl/$1.sv constraints/frx_unit.sdc tools/synth.tcl,$$(SYNTH_LIBS) $$(SYNTH_DONT_USE))
+	$$(call content_stamp,$$@,rtl/$1.sv constraints/frx_unit.sdc tools/synth.tcl,$$(SYNTH_LIBS) $$(SYNTH_DONT_USE) $$(SYNTH_FREED))
 
 $(BUILD)/synth/$1/$1.v: $(BUILD)/synth/$1/inputs.sha
 	@echo "==> synthesis of $1 alone"
@@ -69,7 +69,7 @@ synth-units: $(foreach unit,$(UNITS),$(BUILD)/synth/$(unit)/$(unit).v)
 COUNT_DIR := $(BUILD)/synth/by_unit
 
 $(COUNT_DIR)/inputs.sha: FORCE
-	$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_PARAMETERS) $(SYNTH_LIBS) $(SYNTH_DONT_USE))
+	$(call content_stamp,$@,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_PARAMETERS) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_FREED))
 
 $(COUNT_DIR)/$(TOP).v: $(COUNT_DIR)/inputs.sha
 	@echo "==> synthesis of $(TOP) with every module kept, for the count by unit"
@@ -102,7 +102,7 @@ FLOW_DIR := $(BUILD)/flow
 FLOW_STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_1_place_initial:place_initial \
   4_2_scan_stitch:scan_stitch 4_3_place:place 5_1_cts:cts 5_2_grt:global_route 5_3_shift_hold:shift_hold \
   5_4_route:route 5_5_eco:eco 5_6_eco_shift:eco_shift 6_final:final
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/config.mk flow/clock_tools.tcl flow/merge_gds.py $(FUNC_SDC) \
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/config.mk flow/clock_tools.tcl flow/scan_order.tcl flow/merge_gds.py $(FUNC_SDC) \
   $(SHIFT_SDC)
 
 # $(call flow_stage,STAGE,SCRIPT,INPUT)

@@ -87,8 +87,11 @@ Scan
 
 The block has 16 scan chains, one per ``scan_in``/``scan_out`` pair: eleven in ``core_clk``, four in
 ``rx_pclk`` and one in ``apb_clk``, none mixing domains. Each link joins a flop's inverted output to the
-next scan input, so a chain of odd length inverts. ``build/flow/scan_chains.tsv`` lists every chain's
-flops in shift order. The RAMs and the reset synchronizers are outside the chains.
+next scan input, so a chain of odd length inverts. The chains are stitched by place after the first
+placement, then ordered again once the clock trees stand, so that each chain runs through the flops of
+one clock leaf after another. Each chain keeps its flops, its first flop and its last flop.
+``build/flow/scan_chains.tsv`` lists every chain's flops in shift order as routed. The RAMs and the
+reset synchronizers are outside the chains.
 
 Power
 -----

@@ -41,7 +41,10 @@ export SYNC_FIRST_STAGE ?= _sync.stage[0]
 export PLACE_DENSITY ?= 0.55
 export MIN_ROUTING_LAYER ?= M2
 export MAX_ROUTING_LAYER ?= M7
-export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+# Repair may size scan flops up. Held at x1, several thousand flop outputs each got a buffer instead.
+# The half-drive XOR and XNOR gates, which synthesis takes for the CRC and FEC trees, stay usable.
+export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SL
+export FREED_CELLS ?= XOR2xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_L XNOR2xp5_ASAP7_75t_R XNOR2xp5_ASAP7_75t_L
 
 # Clock tree
 export CTS_WIRE_LAYER ?= M5
@@ -61,6 +64,8 @@ export CTS_BALANCE_TOLERANCE ?= 20
 export PORT_BUF_CELL ?= BUFx3_ASAP7_75t_L
 export SETUP_SLACK_MARGIN ?= 10
 export HOLD_SLACK_MARGIN ?= 10
+# Hold repair takes the delay cells, which give more delay for their area than buffers
+export HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Routing
 export ROUTE_SETUP_FLOOR ?= -50

@@ -256,6 +256,7 @@ detailed_placement
 
 # Bar the tree's own cells from repair again
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(FREED_CELLS)
 
 # Time the tree: port budgets now count from the registers' mean arrival
 set ::clock_tree_built 1
@@ -277,9 +278,15 @@ foreach row $offsets {
   }
 }
 
+# Order each scan chain by clock leaf, now that the leaves stand
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # Repair setup at SS, then hold at both corners with a margin
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement
 global_connect

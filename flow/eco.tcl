@@ -26,7 +26,9 @@ puts [format "routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)} {
   global_route -start_incremental
   if {$hold < $::env(ECO_HOLD_MARGIN)} {
+    unset_dont_use $::env(HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+    set_dont_use $::env(HOLD_CELLS)
   }
   if {$setup < $::env(ECO_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap

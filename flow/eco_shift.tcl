@@ -20,7 +20,9 @@ puts [format "routed shift: worst hold %.1f ps" $hold]
 global_route -start_incremental
 repair_design
 if {$hold < $::env(ECO_SHIFT_HOLD_MARGIN)} {
+  unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN) -hold_missed_only
+  set_dont_use $::env(HOLD_CELLS)
 }
 detailed_placement
 check_placement

@@ -15,7 +15,9 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/grt_congestion.rpt -ver
 estimate_parasitics -global_routing
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+set_dont_use $::env(HOLD_CELLS)
 
 # Legalize the changed cells and route their nets again
 global_route -start_incremental

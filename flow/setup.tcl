@@ -61,4 +61,5 @@ proc load_timing {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use $::env(FREED_CELLS)
 }

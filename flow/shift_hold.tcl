@@ -15,7 +15,9 @@ report_worst_slack -min -digits 1
 # Repair what misses hold in shift alone: the chain heads behind scan_in and what is left between
 # the domains
 global_route -start_incremental
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+set_dont_use $::env(HOLD_CELLS)
 
 # Repair slew and load in shift too, where the scan nets switch; sizing for hold may have slowed them
 repair_design
