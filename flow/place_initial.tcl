@@ -20,16 +20,17 @@ foreach ram [$block getInsts] {
     }
   }
   dict for {master iterms} $tied {
-    set name "tie_[regsub -all {[^A-Za-z0-9]+} [$ram getName] _]_[string range $master 0 4]"
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set name "[regsub -all {[^A-Za-z0-9]+} [$ram getName] _]_[string tolower [string range $master 3 4]]"
+    # Name the cell and its net apart, since a netlist declares both in one name space
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] tie_$name]
+    set net [odb::dbNet_create $block tied_$name]
     [$tie findITerm [expr {[string match TIEHI* $master] ? "H" : "L"}]] connect $net
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $net
     }
     $net setDoNotTouch 1
-    puts "[llength $iterms] pins of [$ram getName] on $name"
+    puts "[llength $iterms] pins of [$ram getName] on tie_$name"
   }
 }
 global_connect
