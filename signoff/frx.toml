@@ -123,3 +123,22 @@ name = "apb_p*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Release 1.1: cells, area and standard-cell power below release 1.0's (114,067 cells, 16,661.4 um2,
+# 83.12 mW), at the same workload; total power no higher than 1.0's 250.77 mW
+[[goal]]
+figure = "placed_cells"
+max = 105000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 15830.0
+
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 79.0
+
+[[goal]]
+figure = "power_mw"
+max = 250.77
