@@ -14,6 +14,8 @@ export NUM_CORES ?= 4
 # Floorplan
 export CORE_UTILIZATION ?= 47
 export CORE_ASPECT_RATIO ?= 1.3
+# Core frozen with the RTL at 47% of the netlist of that time; a smaller netlist keeps the outline and pins
+export CORE_SIZE ?= 219.024 285.120
 export CORE_MARGIN ?= 2.16
 export WEST_BAND_WIDTH ?= 24
 export DESKEW_CHANNEL_WIDTH ?= 10

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "netlist: standard cells %.1f um2, %d macros %.1f um2" $cell_area [llength $macros] $macro_area]
 
-# Size the core for the starting utilization, taller than wide.
+# Size the core for the starting utilization, taller than wide, or take the outline frozen with the RTL.
 # Widths snap to 0.432 um (site and M5 pitch), heights to 2.16 um (row and M4 pitch),
 # so that macro pins on M4 land on tracks and macro edges on row boundaries.
 set x_step 0.432
@@ -45,6 +45,9 @@ set aspect $::env(CORE_ASPECT_RATIO)
 set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 set core_width [snap [expr {sqrt($core_target / $aspect)}] $x_step up]
 set core_height [snap [expr {$core_width * $aspect}] $y_step up]
+if {$::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin $::env(CORE_MARGIN)
 set core_lx $margin
 set core_ly $margin
