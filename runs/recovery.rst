@@ -96,3 +96,125 @@ tie cells                     1,053     46.1      first placement
 clock tree cells              830       209.4     clock tree
 setup repair                  685       54.5      clock tree
 ============================  ========  ========  ==================================================
+
+Causes
+------
+
+Each class was read from the stage logs and the routed netlists before it was changed.
+
+Timing repair in placement (6,450 cells)
+  Setup repair in placement first sizes cells, which took R7 from -264 ps to +2.9 ps with 26
+  endpoints still short of the repair's own target (the 10 ps margin and an allowance for wires).
+  Its buffering pass then added 7,457 buffers to reach +52 ps. The scan flops were all SDFHx1,
+  because the layout's dont-use list barred every ``SDF*`` cell, so repair could not size a weak flop
+  output up and buffered it instead: 1,700 of the 3,993 trees of these buffers start at an SDFHx1.
+
+Fanout and slew repair (4,788 cells)
+  ``repair_design`` in placement found 3,274 slew and 97 capacitance violations and added 6,548
+  buffers. 2,132 of the buffers that stayed hang on an SDFHx1 output, most of them between the flop
+  and both its next scan input and the inverter behind it. The rest serve real fanout: the deskew
+  read data (``u_deskew_read.rd_data``, 23 loads a bit over up to 89 um), the lane input data, the CRC
+  data into the FEC stage, and inverters behind flops that feed wide mux trees.
+
+Rebuilt logic, the former "others" (2,257 cells)
+  These are the cells named ``remap``: logic that setup repair rebuilds (RSZ-9903, 959 cones in
+  placement), 1,323 of them in placement and 934 on the global routes.
+
+Port buffers (2,204) and ties (1,053)
+  The port buffers are one BUFx3 on every switching input and output (1,089 and 1,099) and the scan
+  inputs' 16. Sign-off's electrical check asks for a buffer on every digital port, so they stay. Of
+  the ties, 1,024 held the write masks of the sixteen deskew RAMs at 1, one tie cell a pin.
+
+Hold cells (7,999)
+  ``scripts/hold_causes.py`` follows each chain of hold cells to the pins it pads. In R7, 3,406 of
+  the 8,034 hold cells pad scan inputs. Every padded scan link joins two flops on different leaf
+  nets of the tree: of 8,206 links within one leaf none needed padding, of 9,132 links between
+  leaves 2,915 did. The chains had been stitched by place before the tree existed, so a chain
+  crossed from leaf to leaf at almost every other link. The other 4,628 hold cells pad data pins,
+  1,891 of them: 786 behind a register of another leaf and 1,105 behind logic. The clock stage's
+  5,803 hold cells and the shift ECO's 1,079 share the cause on the scan links (2,280 and 666 of
+  them), the shift ECO adding cells where ``scan_clk``'s tree in shift skews the leaves differently.
+  Every hold cell was a BUFx2 or BUFx4, because the dont-use list also barred the kit's delay cells.
+
+Inverters behind flip-flops (14,177 in the layout, 20,097 in synthesis)
+  ``scripts/inverter_classes.py`` sorts the inverters of the 1.0 netlist by what they read and feed:
+  4,127 sit between two registers (QN to D), 2,151 drive ports, RAM inputs and clock gates, 4,956
+  are logic to logic, and 8,863 take a QN into logic. Of the last, only 27 feed a gate whose
+  complemented form exists among the usable cells. The rest feed AO32, AO332 and AO221 mux trees,
+  most of which read both polarities of the same registers, so the inversion can't move through
+  them. The registers keep their polarity, which sign-off's RTL comparison and the equivalence check
+  need, and no flip-flop with a true output has a scan twin.
+
+Changes
+-------
+
+* The layout's dont-use list bars ``SDFL*`` instead of ``SDF*``, so repair can size a scan flop up to
+  SDFHx2, x3 or x4 (0.015 um2 more for x2) instead of buffering it.
+* Once the trees stand, the clock stage orders each chain again, leaf group by leaf group, with the
+  nearest group next (``flow/scan_order.tcl``). Each chain keeps its flops, its domain, its first
+  and its last flop. Links between leaves fell from 8,577 to 1,531.
+* Hold repair takes the delay cells HB1xp67 to HB4xp67, which the dont-use list frees for hold
+  repair alone.
+* Each RAM's constant pins share one tie cell of each kind, on a net kept whole (58 ties).
+* Synthesis and layout may use the half-drive XOR2xp5 and XNOR2xp5, a fifth smaller than the x2
+  gates. The CRC and FEC trees take them, synthesis rebuilds many mux and inversion pairs as XNOR
+  gates, and the synthesized standard cells fell from 90,021 to 86,892 and from 13,104.1 to
+  12,645.0 um2. The routed XOR trees still pass setup at SS.
+* The core is held at the outline frozen with the RTL (``CORE_SIZE``). Without it the smaller
+  netlist sized a core 1.7 by 2.2 um smaller and every pin moved.
+
+The flow's margins are unchanged: 10 ps setup and hold in placement, the clock stage and global
+routing, 5 ps in the routed ECO and 15 ps in the shift ECO.
+
+Trials
+------
+
+Every trial ran the whole flow at four threads from the netlist named. Cells and area are
+``scripts/cell_breakdown.py``'s final standard cells, setup and hold the flow's own routed figures
+before the ECOs, and the overflow the gcell edges over the adjusted capacity after global routing
+(no trial had an edge over the full capacity; R7 had 10,343). Power is sign-off's standard-cell power,
+from a run of the power check alone. C6, C8, C10 and C11 ran on the die that the smaller netlist
+sized, 1.7 by 2.2 um smaller than 1.0's, and C12 repeats C6 on the frozen outline.
+
+====  ===================================================  ========  ========  =======  =====  ========  ========
+Run   Change                                               Cells     um2       Setup    Hold   Overflow  Power mW
+====  ===================================================  ========  ========  =======  =====  ========  ========
+R7    release 1.0                                          114,067   16,661.4  +45.9    +5.3   10,343    83.12
+C1    scan flops may be sized up                           109,803   16,716.8  +62.6    +1.1   13,571    not run
+C2    C1, placement repair sizes first, no rebuilt logic   112,530   16,638.6  +26.5    +4.0   12,500    not run
+C3    C1, chains ordered by clock leaf                     106,389   16,320.7  +45.9    +5.3   11,529    82.74
+C4    C3, tree skew bound 25 ps instead of 60 ps           106,651   16,449.7  +59.4    +6.4   12,186    not run
+C5    C3, delay cells for hold, one tie per RAM            106,943   16,127.8  +63.3    +2.4   8,586     not run
+C6    C5, half-drive XOR and XNOR gates                    104,332   15,689.2  +35.7    -1.8   4,449     75.37
+C7    C5, placement repair by few cells                    109,166   16,184.5  +68.6    +5.9   7,081     not run
+C8    C6, placement repair by few cells                    104,573   15,715.3  +69.6    +1.7   5,074     not run
+C9    C6, power recovery on the global routes              stopped   stopped   stopped         stopped   not run
+C10   C6, synthesis prices signals read in both phases     104,603   15,821.4  +85.8    +4.5   2,159     73.31
+C11   C6, scan flops held at x1                            104,748   15,689.1  +21.9    +6.7   4,515     75.46
+====  ===================================================  ========  ========  =======  =====  ========  ========
+
+What each trial showed:
+
+* C1 removed placement's buffering pass, since sizing alone reached +47 ps, but repair_design's
+  slew buffers grew to 6,648 cells and 827 um2, so the area rose.
+* C2 only moved the work: setup repair on the global routes added 2,344 cells and hold repair
+  9,641.
+* C3 cut the hold cells from C1's 8,296 to 5,254, and those on scan links from R7's 3,442 to 766. Its
+  power check read 82.74 mW: the sized flops added 1.8 mW of sequential power, and the combinational
+  power fell by 2.2 mW.
+* C4 did not cut hold cells (3,762 in the clock stage against C3's 3,781) and cost 129 um2.
+* C5 halved the hold cells' area (223.5 um2) and removed 1,009 ties, but placement's sizing pass ended
+  at +1.5 ps with 9 endpoints short of the target, and its buffering pass returned with 5,497 cells.
+* C6 met all three targets in the flow. Its sign-off slack and electrical run read +46.7 ps of setup,
+  +9.3 ps of hold and 13 of 13 electrical items, and its first power check failed only because a tie
+  cell and its net shared one name, which a netlist reader refused (C6 repeated with the names apart
+  gave the power figure above).
+* C7 and C8 moved placement's buffering into the clock stage (5,525 and 3,765 cells) with no gain in
+  cells or area.
+* C9, ``repair_timing -recover_power`` after setup repair on the global routes, changed no cell and
+  was stopped.
+* C10, ``wire_price`` 0.5 in synthesis, cut 6,000 inverters in a first synthesis of the 1.0 RTL
+  (86,214 cells, equivalence proved) and here gave the lowest power, 73.31 mW. Beside the half-drive
+  XOR gates its netlist had 1,560 more cells and 239 um2 more than C6's, and its routed area came
+  within 9 um2 of the target, so it was not taken.
+* C11 showed what the sized flops buy: 416 fewer cells, 0.1 mW less power and 14 ps more setup.
