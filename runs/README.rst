@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow that decided something. Setup figures are at SS with the functional
 constraints and hold figures the worst of both modes at FF and SS, in ps. Rows R and P give the flow's
-own timing, rows SO sign-off's. Placed rows use ideal clocks and wires estimated from placement. The
+own timing, rows SO sign-off's. Rows C are the trials of the recovery, with the flow's own routed
+figures ahead of the routed ECOs. Placed rows use ideal clocks and wires estimated from placement. The
 overflow column counts gcell edges over the full track capacity after global routing. The RAM timing
 views are typical-only, so every figure that includes a RAM path is an estimate. The record named in
 the last column is a file of this folder with that title.
@@ -37,4 +38,15 @@ SO4   sign-off         R6, in make signoff                       +57.3          
 SO5   release          R6b, a second clean clone equal to R6     +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Release 1.0
 R7    routed           commit c45ffc8, clean clone, equal to R6  +45.9          0     +5.3          0 over full capacity  0             16,661 um2     Release 1.0
 SO6   sign-off         R7, in make signoff                       +57.3          0     +5.4 (shift)  n/a                   0 judged      16,661 um2     Release 1.0
+C1    routed           1.0 netlist, scan flops sized             +62.6          0     +1.1          0 over full capacity  0             16,717 um2     Area, cell and power recovery
+C2    routed           C1, placement sizes first                 +26.5          0     +4.0          0 over full capacity  0             16,639 um2     Area, cell and power recovery
+C3    routed           C1, chains ordered by leaf                +45.9          0     +5.3          0 over full capacity  0             16,321 um2     Area, cell and power recovery
+C4    routed           C3, tree skew bound 25 ps                 +59.4          0     +6.4          0 over full capacity  0             16,450 um2     Area, cell and power recovery
+C5    routed           C3, delay cells, one tie per RAM          +63.3          0     +2.4          0 over full capacity  0             16,128 um2     Area, cell and power recovery
+C6    routed           C5, half-drive XOR, 86,912 cells          +35.7          0     -1.8          0 over full capacity  0             15,689 um2     Area, cell and power recovery
+C7    routed           C5, placement repair by few cells         +68.6          0     +5.9          0 over full capacity  0             16,185 um2     Area, cell and power recovery
+C8    routed           C6, placement repair by few cells         +69.6          0     +1.7          0 over full capacity  0             15,715 um2     Area, cell and power recovery
+C10   routed           C6, wire price 0.5, 88,472 cells          +85.8          0     +4.5          0 over full capacity  0             15,821 um2     Area, cell and power recovery
+C11   routed           C6, scan flops held at x1                 +21.9          0     +6.7          0 over full capacity  0             15,689 um2     Area, cell and power recovery
+C12   routed           C6 on the frozen outline, 122044c         +66.8          0     +7.0          0 over full capacity  0             15,699 um2     Area, cell and power recovery
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================

@@ -191,6 +191,7 @@ C8    C6, placement repair by few cells                    104,573   15,715.3  +
 C9    C6, power recovery on the global routes              stopped   stopped   stopped         stopped   not run
 C10   C6, synthesis prices signals read in both phases     104,603   15,821.4  +85.8    +4.5   2,159     73.31
 C11   C6, scan flops held at x1                            104,748   15,689.1  +21.9    +6.7   4,515     75.46
+C12   C6 on the frozen outline, commit 122044c             103,810   15,699.4  +66.8    +7.0   4,531     76.15
 ====  ===================================================  ========  ========  =======  =====  ========  ========
 
 What each trial showed:
@@ -218,3 +219,73 @@ What each trial showed:
   XOR gates its netlist had 1,560 more cells and 239 um2 more than C6's, and its routed area came
   within 9 um2 of the target, so it was not taken.
 * C11 showed what the sized flops buy: 416 fewer cells, 0.1 mW less power and 14 ps more setup.
+* C12 is the flow of 1.1. On the outline of 1.0 the same netlist placed at 46.2% starting
+  utilization, and the clock stage's setup repair took over the buffering that placement had done
+  in C6 (4,471 cells).
+
+Before and after
+----------------
+
+R8 is the build of commit 122044c from a clean checkout. Its final DEF has C12's digest
+(``b0766aa1ea08d0197c2b528b1b6f3371``), so its figures are C12's.
+
+============================  ========  ========  ========  ========
+Cells that the layout adds    1.0       1.0 um2   1.1       1.1 um2
+============================  ========  ========  ========  ========
+hold cells                    7,999     649.0     3,746     267.8
+timing repair in placement    6,450     451.1     0         0.0
+setup repair                  685       54.5      4,471     352.9
+fanout and slew repair        4,788     481.5     5,471     553.3
+rebuilt logic                 2,257     298.9     885       99.7
+port buffers                  2,204     161.9     2,204     161.1
+tie cells                     1,053     46.1      44        1.9
+clock tree cells              830       209.4     834       211.4
+all added                     26,266    2,352.2   17,655    1,648.1
+synthesized cells kept        87,801    14,309.2  86,155    14,051.3
+final standard cells          114,067   16,661.4  103,810   15,699.4
+============================  ========  ========  ========  ========
+
+The synthesized cells kept include the scan flops, which the layout swaps in at 0.073 um2 more
+each. Their area in 1.1 still holds the sized flops (2,166 cells above x1 in C6).
+
+Standard-cell power by class, in mW:
+
+==================================  ========  ========
+Cell class                          1.0       1.1
+==================================  ========  ========
+scan flip-flops                     26.07     27.77
+buffers                             25.56     25.10
+logic gates                         19.19     14.65
+inverters                           12.24     8.55
+clock gates and other flops         0.06      0.08
+all standard cells                  83.12     76.15
+==================================  ========  ========
+
+By unit, in mW:
+
+==================================  ========  ========
+Unit or layout class                1.0       1.1
+==================================  ========  ========
+clock tree (layout)                 11.95     11.91
+``u_lane_in``                       7.87      8.80
+slew and load repair (layout)       6.93      8.63
+``u_out``                           7.24      7.35
+``u_fec_correct``                   7.42      7.13
+``u_hold_buffer``                   4.96      5.22
+timing and setup repair (layout)    6.18      4.74
+``u_crc_raw``                       6.31      4.72
+``g_lane[*]``                       4.49      4.43
+``u_crc_post``                      7.48      4.18
+``u_deskew_read``                   2.36      2.81
+``u_fec_syndrome``                  2.15      2.04
+port buffers (layout)               1.29      1.31
+``u_verdict``                       0.91      0.92
+hold cells (layout)                 2.23      0.57
+top level                           1.46      0.52
+logic rebuilt by repair (layout)    1.38      0.37
+``u_counters`` and ``u_apb``        0.50      0.50
+==================================  ========  ========
+
+The CRC trees lost 5 mW to the half-drive XOR gates, whose inputs load their drivers less, and the
+hold cells 1.7 mW. The sized flops cost 1.7 mW of their own. The RAM figure fell from 167.65 to
+167.19 mW with the bench's activity on their pins; no target rests on it.
