@@ -22,9 +22,12 @@ global_placement -incremental -timing_driven -routability_driven -density $::env
 # buffered like any other input, though either mode holds it constant
 unset_case_analysis [get_ports test_mode]
 
-# Put a buffer on every port that switches, then buffer long and heavy nets, scan_en among them
+# Put a buffer on every port that switches, then buffer long and heavy nets, scan_en among them.
+# Its tree gets a fanout bound of 64, as for every net, since repair left it 65 pins on its widest
+# nets otherwise.
 buffer_ports
 estimate_parasitics -placement
+set_max_fanout 64 [current_design]
 repair_design
 
 # Repair setup on ideal clocks, with the margin of the later stages
