@@ -350,7 +350,9 @@ edges. Widths snap to 0.432 um, a multiple of the site width and the M5 pitch, a
 a multiple of the row height and the M4 pitch, so that the RAM pins land on tracks and the RAM edges on
 row boundaries. A margin of 2.16 um surrounds
 the core. The outline was frozen with the RTL, when the cells and RAMs of the netlist filled 46.9% of
-the core (run R1).
+the core (run R1). The flow holds this core (``CORE_SIZE``) whatever the netlist's area, so that the
+pins stay where the top level expects them. The smaller netlist of release 1.1 fills 46.2% of it at
+the start (run R9).
 
 ==========  =================  ==========  ===================================================
 Outline     Size (um)          Area (um2)  Note

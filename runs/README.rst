@@ -49,4 +49,8 @@ C8    routed           C6, placement repair by few cells         +69.6          
 C10   routed           C6, wire price 0.5, 88,472 cells          +85.8          0     +4.5          0 over full capacity  0             15,821 um2     Area, cell and power recovery
 C11   routed           C6, scan flops held at x1                 +21.9          0     +6.7          0 over full capacity  0             15,689 um2     Area, cell and power recovery
 C12   routed           C6 on the frozen outline, 122044c         +66.8          0     +7.0          0 over full capacity  0             15,699 um2     Area, cell and power recovery
+C13   routed           C12, fanout bound 64, 86f5e7a             +69.6          0     -11.4         0 over full capacity  0             15,696 um2     Area, cell and power recovery
+R8    routed           commit 122044c, clean clone, equal to C12 +66.8          0     +7.0          0 over full capacity  0             15,699 um2     Release 1.1
+SO7   sign-off         R8, stopped: the disk filled              not kept       n/a   not kept      n/a                   0 judged      15,699 um2     Release 1.1
+R9    routed           commit 86f5e7a, clean clone, equal to C13 +69.6          0     -11.4         0 over full capacity  0             15,696 um2     Release 1.1
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================

@@ -162,6 +162,9 @@ Changes
   12,645.0 um2. The routed XOR trees still pass setup at SS.
 * The core is held at the outline frozen with the RTL (``CORE_SIZE``). Without it the smaller
   netlist sized a core 1.7 by 2.2 um smaller and every pin moved.
+* Placement repair bounds every net's fanout at 64. On the frozen outline the scan_en tree had come
+  out with seven nets of 65 pins, one more than the floorplan check allows, and the only other net
+  above 64 was one OR2x6 with 114 loads.
 
 The flow's margins are unchanged: 10 ps setup and hold in placement, the clock stage and global
 routing, 5 ps in the routed ECO and 15 ps in the shift ECO.
@@ -173,8 +176,9 @@ Every trial ran the whole flow at four threads from the netlist named. Cells and
 ``scripts/cell_breakdown.py``'s final standard cells, setup and hold the flow's own routed figures
 before the ECOs, and the overflow the gcell edges over the adjusted capacity after global routing
 (no trial had an edge over the full capacity; R7 had 10,343). Power is sign-off's standard-cell power,
-from a run of the power check alone. C6, C8, C10 and C11 ran on the die that the smaller netlist
-sized, 1.7 by 2.2 um smaller than 1.0's, and C12 repeats C6 on the frozen outline.
+from a run of the power check alone (C6's on a copy with the tie names apart, and C13's from the
+whole run SO8). C6, C8, C10 and C11 ran on the die that the smaller netlist sized, 1.7 by 2.2 um
+smaller than 1.0's, and C12 repeats C6 on the frozen outline.
 
 ====  ===================================================  ========  ========  =======  =====  ========  ========
 Run   Change                                               Cells     um2       Setup    Hold   Overflow  Power mW
@@ -192,6 +196,7 @@ C9    C6, power recovery on the global routes              stopped   stopped   s
 C10   C6, synthesis prices signals read in both phases     104,603   15,821.4  +85.8    +4.5   2,159     73.31
 C11   C6, scan flops held at x1                            104,748   15,689.1  +21.9    +6.7   4,515     75.46
 C12   C6 on the frozen outline, commit 122044c             103,810   15,699.4  +66.8    +7.0   4,531     76.15
+C13   C12, fanout bound 64 in placement, commit 86f5e7a    104,196   15,696.3  +69.6    -11.4  4,485     SO8
 ====  ===================================================  ========  ========  =======  =====  ========  ========
 
 What each trial showed:
@@ -219,34 +224,37 @@ What each trial showed:
   XOR gates its netlist had 1,560 more cells and 239 um2 more than C6's, and its routed area came
   within 9 um2 of the target, so it was not taken.
 * C11 showed what the sized flops buy: 416 fewer cells, 0.1 mW less power and 14 ps more setup.
-* C12 is the flow of 1.1. On the outline of 1.0 the same netlist placed at 46.2% starting
+* C12 ran on the outline of 1.0. On the outline of 1.0 the same netlist placed at 46.2% starting
   utilization, and the clock stage's setup repair took over the buffering that placement had done
-  in C6 (4,471 cells).
+  in C6 (4,471 cells). Its scan_en tree failed the floorplan check in CI by one pin.
+* C13 is the flow of 1.1. Its routed hold of -11.4 ps before the ECOs came to +6.5 ps after the
+  routed ECO, and the shift ECO padded shift hold to +15.1 ps.
 
 Before and after
 ----------------
 
-R8 is the build of commit 122044c from a clean checkout. Its final DEF has C12's digest
-(``b0766aa1ea08d0197c2b528b1b6f3371``), so its figures are C12's.
+R9 is the build of commit 86f5e7a from a clean checkout, the flow of 1.1. Its final DEF has C13's
+digest (``6fed9109ff9d61cdfa65315407debd6f``), so its cells are C13's, and its power is that of SO8,
+the whole sign-off run on it.
 
 ============================  ========  ========  ========  ========
 Cells that the layout adds    1.0       1.0 um2   1.1       1.1 um2
 ============================  ========  ========  ========  ========
-hold cells                    7,999     649.0     3,746     267.8
+hold cells                    7,999     649.0     3,990     307.7
 timing repair in placement    6,450     451.1     0         0.0
-setup repair                  685       54.5      4,471     352.9
-fanout and slew repair        4,788     481.5     5,471     553.3
-rebuilt logic                 2,257     298.9     885       99.7
-port buffers                  2,204     161.9     2,204     161.1
+setup repair                  685       54.5      5,403     413.5
+fanout and slew repair        4,788     481.5     4,962     468.2
+rebuilt logic                 2,257     298.9     1,407     158.7
+port buffers                  2,204     161.9     2,204     161.6
 tie cells                     1,053     46.1      44        1.9
-clock tree cells              830       209.4     834       211.4
-all added                     26,266    2,352.2   17,655    1,648.1
-synthesized cells kept        87,801    14,309.2  86,155    14,051.3
-final standard cells          114,067   16,661.4  103,810   15,699.4
+clock tree cells              830       209.4     829       212.1
+all added                     26,266    2,352.2   18,839    1,723.7
+synthesized cells kept        87,801    14,309.2  85,357    13,972.6
+final standard cells          114,067   16,661.4  104,196   15,696.3
 ============================  ========  ========  ========  ========
 
 The synthesized cells kept include the scan flops, which the layout swaps in at 0.073 um2 more
-each. Their area in 1.1 still holds the sized flops (2,166 cells above x1 in C6).
+each, and the flops that repair sized up.
 
 Standard-cell power by class, in mW:
 
