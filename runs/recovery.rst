@@ -196,7 +196,7 @@ C9    C6, power recovery on the global routes              stopped   stopped   s
 C10   C6, synthesis prices signals read in both phases     104,603   15,821.4  +85.8    +4.5   2,159     73.31
 C11   C6, scan flops held at x1                            104,748   15,689.1  +21.9    +6.7   4,515     75.46
 C12   C6 on the frozen outline, commit 122044c             103,810   15,699.4  +66.8    +7.0   4,531     76.15
-C13   C12, fanout bound 64 in placement, commit 86f5e7a    104,196   15,696.3  +69.6    -11.4  4,485     SO8
+C13   C12, fanout bound 64 in placement, commit 86f5e7a    104,196   15,696.3  +69.6    -11.4  4,485     75.41
 ====  ===================================================  ========  ========  =======  =====  ========  ========
 
 What each trial showed:
@@ -256,17 +256,17 @@ final standard cells          114,067   16,661.4  104,196   15,696.3
 The synthesized cells kept include the scan flops, which the layout swaps in at 0.073 um2 more
 each, and the flops that repair sized up.
 
-Standard-cell power by class, in mW:
+Standard-cell power by class, in mW, from SO6 and SO8:
 
 ==================================  ========  ========
 Cell class                          1.0       1.1
 ==================================  ========  ========
-scan flip-flops                     26.07     27.77
-buffers                             25.56     25.10
-logic gates                         19.19     14.65
-inverters                           12.24     8.55
-clock gates and other flops         0.06      0.08
-all standard cells                  83.12     76.15
+scan flip-flops                     26.07     27.94
+buffers                             25.56     23.89
+logic gates                         19.19     14.38
+inverters                           12.24     9.10
+clock gates and other flops         0.06      0.11
+all standard cells                  83.12     75.41
 ==================================  ========  ========
 
 By unit, in mW:
@@ -274,26 +274,45 @@ By unit, in mW:
 ==================================  ========  ========
 Unit or layout class                1.0       1.1
 ==================================  ========  ========
-clock tree (layout)                 11.95     11.91
-``u_lane_in``                       7.87      8.80
-slew and load repair (layout)       6.93      8.63
-``u_out``                           7.24      7.35
-``u_fec_correct``                   7.42      7.13
-``u_hold_buffer``                   4.96      5.22
-timing and setup repair (layout)    6.18      4.74
-``u_crc_raw``                       6.31      4.72
-``g_lane[*]``                       4.49      4.43
-``u_crc_post``                      7.48      4.18
-``u_deskew_read``                   2.36      2.81
-``u_fec_syndrome``                  2.15      2.04
-port buffers (layout)               1.29      1.31
+clock tree (layout)                 11.95     11.82
+``u_lane_in``                       7.87      8.62
+``u_out``                           7.24      7.42
+slew and load repair (layout)       6.93      7.24
+``u_fec_correct``                   7.42      7.19
+timing and setup repair (layout)    6.18      5.52
+``u_hold_buffer``                   4.96      5.23
+``u_crc_raw``                       6.31      4.73
+``g_lane[*]``                       4.49      4.42
+``u_crc_post``                      7.48      4.13
+``u_deskew_read``                   2.36      2.86
+``u_fec_syndrome``                  2.15      1.98
+port buffers (layout)               1.29      1.24
 ``u_verdict``                       0.91      0.92
-hold cells (layout)                 2.23      0.57
-top level                           1.46      0.52
-logic rebuilt by repair (layout)    1.38      0.37
+hold cells (layout)                 2.23      0.65
+top level                           1.46      0.53
+logic rebuilt by repair (layout)    1.38      0.42
 ``u_counters`` and ``u_apb``        0.50      0.50
 ==================================  ========  ========
 
-The CRC trees lost 5 mW to the half-drive XOR gates, whose inputs load their drivers less, and the
-hold cells 1.7 mW. The sized flops cost 1.7 mW of their own. The RAM figure fell from 167.65 to
-167.19 mW with the bench's activity on their pins; no target rests on it.
+The CRC trees lost 4.9 mW to the half-drive XOR gates, whose inputs load their drivers less, and the
+hold cells 1.6 mW. The sized flops cost 1.9 mW of their own. Sign-off splits the 75.41 mW into 11.88
+mW of clock, 27.95 mW sequential and 35.58 mW combinational (SO8), against 11.99, 26.08 and 45.04 mW
+in 1.0. The RAM figure fell from 167.65 to 167.18 mW with the bench's activity on their pins; no
+target rests on it.
+
+Abstract pins
+-------------
+
+``scripts/compare_pins.py`` compares the abstract that the views step writes from C13's routed
+database (equal to R9's) with R7's abstract of release 1.0: all 2,213 pins and their 2,252 shapes,
+the supply straps included, are unchanged, and so is the size of 223.344 x 289.440 um. C12 gave the
+same result. The script fails on a copy with one pin moved by a track. C6, on the die that its netlist
+had sized, failed it on 2,205 pins, which led to the frozen outline.
+
+Open items
+----------
+
+None of the targets is missed. The standard-cell figures still count 17,357 scan flops at 6,370 um2 and
+28 mW, which only fewer registers or clock gating could reduce; both change the architecture and were
+not tried. The inverters between two registers (4,127) and those into ports and RAMs (2,151) remain,
+because the registers keep their polarity and no flop with a true output has a scan twin.
