@@ -50,7 +50,11 @@ C10   routed           C6, wire price 0.5, 88,472 cells          +85.8          
 C11   routed           C6, scan flops held at x1                 +21.9          0     +6.7          0 over full capacity  0             15,689 um2     Area, cell and power recovery
 C12   routed           C6 on the frozen outline, 122044c         +66.8          0     +7.0          0 over full capacity  0             15,699 um2     Area, cell and power recovery
 C13   routed           C12, fanout bound 64, 86f5e7a             +69.6          0     -11.4         0 over full capacity  0             15,696 um2     Area, cell and power recovery
-R8    routed           commit 122044c, clean clone, equal to C12 +66.8          0     +7.0          0 over full capacity  0             15,699 um2     Release 1.1
+R8    routed           122044c, clean clone, equal to C12        +66.8          0     +7.0          0 over full capacity  0             15,699 um2     Release 1.1
 SO7   sign-off         R8, stopped: the disk filled              not kept       n/a   not kept      n/a                   0 judged      15,699 um2     Release 1.1
-R9    routed           commit 86f5e7a, clean clone, equal to C13 +69.6          0     -11.4         0 over full capacity  0             15,696 um2     Release 1.1
+R9    routed           86f5e7a, clean clone, equal to C13        +69.6          0     -11.4         0 over full capacity  0             15,696 um2     Release 1.1
+SO8   sign-off         R9, with --record                         +78.0          0     +6.6          n/a                   0 judged      15,696 um2     Release 1.1
+R10   routed           release commit 78b2377, clean clone       +69.6          0     -11.4         0 over full capacity  0             15,696 um2     Release 1.1
+SO9   sign-off         R10, in make signoff                      +78.0          0     +6.6          n/a                   0 judged      15,696 um2     Release 1.1
+SO10  release          R9 moved on to 78b2377                    +78.0          0     +6.6          n/a                   0 judged      15,696 um2     Release 1.1
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================
