@@ -117,7 +117,7 @@ Fanout and slew repair (4,788 cells)
   data into the FEC stage, and inverters behind flops that feed wide mux trees.
 
 Rebuilt logic, the former "others" (2,257 cells)
-  These are the cells named ``remap``: logic that setup repair rebuilds (RSZ-9903, 959 cones in
+  These are the cells named ``remap``: logic that setup repair rebuilds (959 cones in
   placement), 1,323 of them in placement and 934 on the global routes.
 
 Port buffers (2,204) and ties (1,053)
@@ -219,7 +219,7 @@ What each trial showed:
   cells or area.
 * C9, ``repair_timing -recover_power`` after setup repair on the global routes, changed no cell and
   was stopped.
-* C10, ``wire_price`` 0.5 in synthesis, cut 6,000 inverters in a first synthesis of the 1.0 RTL
+* C10, a synthesis setting that prices signals read in both phases (in ``tools/``), cut 6,000 inverters in a first synthesis of the 1.0 RTL
   (86,214 cells, equivalence proved) and here gave the lowest power, 73.31 mW. Beside the half-drive
   XOR gates its netlist had 1,560 more cells and 239 um2 more than C6's, and its routed area came
   within 9 um2 of the target, so it was not taken.
