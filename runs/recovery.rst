@@ -219,8 +219,8 @@ What each trial showed:
   cells or area.
 * C9, ``repair_timing -recover_power`` after setup repair on the global routes, changed no cell and
   was stopped.
-* C10, a synthesis setting that prices signals read in both phases (in ``tools/``), cut 6,000 inverters in a first synthesis of the 1.0 RTL
-  (86,214 cells, equivalence proved) and here gave the lowest power, 73.31 mW. Beside the half-drive
+* C10, a synthesis setting that prices signals read in both phases, cut 6,000 inverters in a first
+  synthesis of the 1.0 RTL (86,214 cells, equivalence proved) and here gave the lowest power, 73.31 mW. Beside the half-drive
   XOR gates its netlist had 1,560 more cells and 239 um2 more than C6's, and its routed area came
   within 9 um2 of the target, so it was not taken.
 * C11 showed what the sized flops buy: 416 fewer cells, 0.1 mW less power and 14 ps more setup.
