@@ -152,7 +152,8 @@ Changes
   SDFHx2, x3 or x4 (0.015 um2 more for x2) instead of buffering it.
 * Once the trees stand, the clock stage orders each chain again, leaf group by leaf group, with the
   nearest group next (``flow/scan_order.tcl``). Each chain keeps its flops, its domain, its first
-  and its last flop. Links between leaves fell from 8,577 to 1,531.
+  and its last flop. In R10, links between leaves fell from 8,686 to 1,446, and the hold cells on scan
+  links from R7's 3,406 to 464.
 * Hold repair takes the delay cells HB1xp67 to HB4xp67, which the dont-use list frees for hold
   repair alone.
 * Each RAM's constant pins share one tie cell of each kind, on a net kept whole (58 ties).
