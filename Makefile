@@ -102,7 +102,7 @@ FLOW_DIR := $(BUILD)/flow
 FLOW_STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_1_place_initial:place_initial \
   4_2_scan_stitch:scan_stitch 4_3_place:place 5_1_cts:cts 5_2_grt:global_route 5_3_shift_hold:shift_hold \
   5_4_route:route 5_5_eco:eco 5_6_eco_shift:eco_shift 6_final:final
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/config.mk flow/clock_tools.tcl flow/scan_order.tcl flow/merge_gds.py $(FUNC_SDC) \
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/config.mk flow/clock_tools.tcl flow/scan_order.tcl flow/spare_cells.tcl flow/merge_gds.py $(FUNC_SDC) \
   $(SHIFT_SDC)
 
 # $(call flow_stage,STAGE,SCRIPT,INPUT)
@@ -204,6 +204,9 @@ early: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	@echo "==> floorplan and scan check"
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF)
+	@echo "==> floorplan and scan check, planning one spare group more than the layout holds, a planted fault"
+	SPARE_GROUPS="$$(sed -n 's/^export SPARE_GROUPS ?= verdict:u_verdict.:\([0-9]*\)/verdict:u_verdict.:1\1/p' flow/config.mk)" \
+	  python3 scripts/check_floorplan.py --def $(PLACED_DEF) --expect-fail spares,scan_chains
 	@echo "==> floorplan check on a floorplan with planted faults"
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config tests/cases/floorplan_bad.mk \
 	  --stage floorplan --expect-fail settings,utilization,macro_orientation,macro_bands,keepouts,pin_sides,clock_entry

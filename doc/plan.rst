@@ -430,6 +430,74 @@ The channel mouth blockages are soft, so repair buffers may still go there. Bloc
 rather than 6 um of it brought the placed congestion from 12,047 to 5,120 gcell edges over the
 adjusted capacity (run P1). Taps stand every 25 um in every row piece.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers hold 48 groups of spare cells, so that a later change of function can
+be made in metal and vias alone. A group is twelve cells, 4.16 um of row in all and 1.12 um2.
+
+==========  ========  =====  ==================================================================
+Cell        Kind      Count  Use in a change
+==========  ========  =====  ==================================================================
+NAND2xp5    nand2_*   2      any two-input function from two of them, or a zero test with a NOR
+NOR2xp33    nor2_*    2      the same, in the other polarity
+INVx1       inv_*     2      a polarity change
+AO22x1      ao22      1      a two-way select, or an AND of two signals with the other pair tied
+XOR2xp5     xor2      1      a compare, a parity or a count bit
+XNOR2xp5    xnor2     1      the same, inverted
+BUFx2       buf       1      drive for a longer patch net
+DFFHQNx1    dff       1      a new state bit; it is no scan flop and joins no chain
+TIELOx1     tie       1      holds every input of the group low
+==========  ========  =====  ==================================================================
+
+The smallest drives are chosen because a change to control logic drives few loads over a few microns,
+and small inputs keep the tie net light. Release 1.1 left 804 cells and 133 um2 under its goals of
+105,000 placed cells and 15,830 um2, which stay the goals of 1.2. The 48 groups take 576 cells and
+54 um2, about two thirds of the cell headroom and 40% of the area headroom. The rest is left for the
+layout's own churn, because sign-off counts a spare like any other cell. A grid over the whole core at
+20 um would need about 150 groups and overrun both goals.
+
+Groups stand only over the control logic, where a change of function is likely. Control registers
+are a unit's flip-flops other than its wide data registers (the output stage's four data pipes, the
+hold buffer's stream data and the deskew read data) and the synchronizer stages. The datapath trees
+(CRC, FEC, lane and output data) get no group.
+
+==========  ===================  =================  ======
+Region      Unit                 Control registers  Groups
+==========  ===================  =================  ======
+verdict     ``u_verdict``        610                14
+hold        ``u_hold_buffer``    166                8
+out         ``u_out``            20                 4
+apb         ``u_apb``            273                8
+counters    ``u_counters``       256                8
+deskew      ``u_deskew_read``    307                6
+==========  ===================  =================  ======
+
+The verdict and NAK logic gets the most groups, since its rules are the likeliest to change, and
+the deskew control only a few. Within a region, the groups stand where the control registers
+cluster after the timing-driven global placement: the registers are divided into as many clusters as
+the region has groups, and each group starts at the register nearest its cluster's centre. Settings
+``SPARE_GROUPS``, ``SPARE_CELLS`` and ``SPARE_DATAPATH`` give the regions, the mix and the
+registers left out.
+
+Each group has its own tie cell, and every input of the group, the flip-flop's D and clock included,
+sits on the tie's net (``spare_REGION_NN_lo``). A tie in each group keeps a patch within its group's
+few microns, and a tied clock keeps the flip-flop out of the clock tree and off every timing path.
+Cells are named ``spare_REGION_NN_KIND``.
+
+The groups are placed by the timing-driven placement stage, after global placement, repair and
+sizing, and are legalized with every other cell. Placed ahead of repair, the same groups changed
+repair's course by two sized cells in 29,680 and cost 127 um2 more than release 1.1 after routing
+(run SP1), so they come after it (run SP2). The combinational spares, the tie cells and the tie nets are
+dont_touch, so that later repair, sizing and buffer removal leave them. The flip-flop is not
+dont_touch, because the tree builder stops on a fixed register, but with its clock tied it has no
+timing path that sizing would act on and no clock pin that the tree builder would count as a sink.
+Scan flops are swapped in and chained before the spares exist, so no spare flip-flop is in a chain.
+The floorplan and scan check knows the groups by region, number and kind, takes the spare flip-flops
+out of its chain check, and still requires every other flip-flop in a chain. The spare report
+gives each group's place and the distance from every control register to the nearest full group, and
+fails on a spare input that is not tied or a spare output that has a load.
+
 Power grid
 ----------
 

@@ -48,6 +48,15 @@ export MAX_ROUTING_LAYER ?= M7
 export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SL
 export FREED_CELLS ?= XOR2xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_L XNOR2xp5_ASAP7_75t_R XNOR2xp5_ASAP7_75t_L
 
+# Spare cells: groups by region (name, register prefix, count) over the control registers, none over the
+# wide data registers; each group is one tie cell and the cells of SPARE_CELLS
+export SPARE_GROUPS ?= verdict:u_verdict.:14 hold:u_hold_buffer.:8 out:u_out.:4 apb:u_apb.:8 counters:u_counters.:8 deskew:u_deskew_read.:6
+export SPARE_DATAPATH ?= u_out.*_data* u_hold_buffer.g_stream*.data* u_deskew_read.rd_data* *_sync.stage*
+export SPARE_TIE_CELL ?= TIELOx1_ASAP7_75t_R
+export SPARE_CELL_SUFFIX ?= _ASAP7_75t_R
+export SPARE_LOGIC ?= nand2_0:NAND2xp5 nand2_1:NAND2xp5 nor2_0:NOR2xp33 nor2_1:NOR2xp33 inv_0:INVx1 inv_1:INVx1 ao22:AO22x1
+export SPARE_CELLS ?= $(SPARE_LOGIC) xor2:XOR2xp5 xnor2:XNOR2xp5 buf:BUFx2 dff:DFFHQNx1
+
 # Clock tree
 export CTS_WIRE_LAYER ?= M5
 export CTS_BUF_CELL ?= BUFx12_ASAP7_75t_SL

@@ -33,6 +33,10 @@ repair_design
 # Repair setup on ideal clocks, with the margin of the later stages
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
+# Put the spare groups over the control logic. They come after repair, which would leave them alone in
+# any case, so that repair meets the design that it met before spares existed.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # Legalize, and join the supplies of the new cells
 detailed_placement
 check_placement

@@ -29,6 +29,9 @@ PLACED_UTILIZATION_MAX = 65.0
 # Largest distance from a cell to a tap in its row piece, by the ASAP7 well-tap rule
 TAP_DISTANCE_MAX = 30.0
 
+# Spare cells, named by region, group number and kind
+SPARE_NAME = re.compile(r"spare_([a-z]+)_(\d+)_([a-z0-9_]+)")
+
 # Largest fanout of any net in the scan enable tree
 SCAN_ENABLE_FANOUT_MAX = 64
 
@@ -37,7 +40,8 @@ def read_config(path):
     settings = {}
     pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$")
     with open(path) as config:
-        for line in config:
+        lines = config.read().replace("\\\n", " ").splitlines()
+        for line in lines:
             match = pattern.match(line)
             if match and match.group(1) not in settings:
                 name, value = match.groups()
@@ -609,13 +613,66 @@ class Checker:
             nets = following
         return False
 
+    # Spare groups by name: spare_REGION_NN_KIND, a tie cell and one cell of each kind
+    def spare_plan(self):
+        groups = {}
+        for entry in self.settings.get("SPARE_GROUPS", "").split():
+            region, _, count = entry.split(":")
+            groups[region] = int(count)
+        suffix = self.settings.get("SPARE_CELL_SUFFIX", "")
+        kinds = {kind: master + suffix for kind, master in
+                 (entry.split(":") for entry in self.settings.get("SPARE_CELLS", "").split())}
+        kinds["tie"] = self.settings.get("SPARE_TIE_CELL", "")
+        return groups, kinds
+
+    def spare_components(self):
+        found = {}
+        for name, component in self.design["components"].items():
+            match = SPARE_NAME.fullmatch(name)
+            if match:
+                found[name] = (match.group(1), match.group(2), match.group(3), component["master"])
+        return found
+
+    def check_spares(self):
+        problems = []
+        groups, kinds = self.spare_plan()
+        if not groups or len(kinds) < 2:
+            problems.append("SPARE_GROUPS or SPARE_CELLS is not set")
+        found = self.spare_components()
+        members = defaultdict(dict)
+        for name, (region, number, kind, master) in found.items():
+            members[(region, number)][kind] = master
+        for region, count in groups.items():
+            present = sorted(number for group_region, number in members if group_region == region)
+            if len(present) != count:
+                problems.append(f"region {region} has {len(present)} spare groups, the plan has {count}")
+        for (region, number), cells in sorted(members.items()):
+            if region not in groups:
+                problems.append(f"spare group {region}_{number} is in no planned region")
+            for kind, master in kinds.items():
+                if cells.get(kind) != master:
+                    problems.append(f"spare group {region}_{number} has {cells.get(kind)} as its {kind}, "
+                                    f"the plan has {master}")
+        planned = sum(groups.values()) * len(kinds)
+        if len(found) != planned:
+            problems.append(f"{len(found)} spare cells, the plan has {planned}")
+        self.report("spares", problems, f"{len(members)} spare groups of {len(kinds)} cells, {len(found)} cells")
+
     def check_chains(self):
         problems = []
         self.build_connectivity()
+        groups, kinds = self.spare_plan()
+        spare_flops = {name for name, (_, _, _, master) in self.spare_components().items()
+                       if re.match(r"S?DFF|SDFH", master)}
         flops = {name for name, component in self.design["components"].items()
-                 if component["master"].startswith("SDFH")}
+                 if component["master"].startswith("SDFH") and name not in spare_flops}
         plain = [name for name, component in self.design["components"].items()
-                 if re.match(r"DFFH", component["master"])]
+                 if re.match(r"DFFH", component["master"]) and name not in spare_flops]
+        if len(spare_flops) != sum(groups.values()):
+            problems.append(f"{len(spare_flops)} spare flops, the plan has {sum(groups.values())}")
+        for name in sorted(spare_flops):
+            if self.design["components"][name]["master"].startswith("SDF"):
+                problems.append(f"spare flop {name} was given scan")
         for name in plain[:5]:
             problems.append(f"{name} is a flop without scan")
         if len(plain) > 5:
@@ -657,6 +714,8 @@ class Checker:
                 problems.append(f"chain {chain} ends on {order[-1]}, which receives a crossing")
             if any(not self.master_name(inst).startswith("SDFH") for inst in order):
                 problems.append(f"chain {chain} holds a cell that is not a scan flop")
+        if chained & spare_flops:
+            problems.append(f"{len(chained & spare_flops)} spare flops are in a chain, such as {sorted(chained & spare_flops)[0]}")
         missing = flops - chained
         if missing:
             problems.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
@@ -670,7 +729,8 @@ class Checker:
         if widest > SCAN_ENABLE_FANOUT_MAX:
             problems.append(f"a scan_en net drives {widest} pins, more than {SCAN_ENABLE_FANOUT_MAX}")
         summary = (f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-                   f"{len(chained)} of {len(flops)} flops, scan_en tree of {len(tree)} nets, widest {widest}")
+                   f"{len(chained)} of {len(flops)} flops, {len(spare_flops)} spare flops apart, "
+                   f"scan_en tree of {len(tree)} nets, widest {widest}")
         self.report("scan_chains", problems, summary)
 
 
@@ -707,6 +767,7 @@ def main():
     if arguments.stage == "placed":
         checker.check_taps()
         checker.check_power()
+        checker.check_spares()
         checker.check_chains()
 
     failed = sorted(name for name, passed in checker.results.items() if not passed)
