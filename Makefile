@@ -264,9 +264,10 @@ $(BUILD)/scan/frx_placed.v: $(FLOW_DIR)/4_3_place.odb
 
 scan-shift: $(SCAN_NETLIST)
 	@echo "==> scan shift test on $(SCAN_NETLIST)"
-	$(SIM_ENV) python3 scripts/scan_shift.py $(SCAN_NETLIST)
+	$(SIM_ENV) python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(FLOW_DIR)/scan_chains_stitched.tsv
 	@echo "==> scan shift test expecting chain 7 one flop short, a planted fault"
-	$(SIM_ENV) python3 scripts/scan_shift.py $(SCAN_NETLIST) --short-chain 7 --expect-fail 7
+	$(SIM_ENV) python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains $(FLOW_DIR)/scan_chains_stitched.tsv \
+	  --short-chain 7 --expect-fail 7
 
 # Reset X-propagation test of the RTL, and of a copy with a planted bug
 xprop:

@@ -30,6 +30,8 @@ proc inst_centre {inst dbu} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# Read the stitched table and write the final one, so that a rerun of this stage starts from the stitch
+set stitched $::env(RESULTS_DIR)/scan_chains_stitched.tsv
 set table $::env(RESULTS_DIR)/scan_chains.tsv
 
 # Find the scan flops by the names that the chain table gives them
@@ -41,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 # Read the chains in their present order
-set file [open $table]
+set file [open $stitched]
 gets $file
 set chains {}
 set domains {}

@@ -190,7 +190,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Join scan_in to the first SI, each QN to the next SI, and the last QN to scan_out
-set record [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+set record [open $::env(RESULTS_DIR)/scan_chains_stitched.tsv w]
 puts $record "chain\tdomain\tposition\tinstance"
 set chain 0
 foreach item $chains {
