@@ -135,6 +135,13 @@ constraints                        ``frx_func_ss.sdc``, ``frx_func_ff.sdc``  sta
 offset record                      ``doc/clock_offsets.rst``                 *Clock offsets*, generated from the same database
 =================================  ========================================  ==================================================
 
+From release 1.2, the abstract, both timing models and the four constraint files of each release are
+also committed as generated files, under ``views/frx/`` for release 1.2 and ``views/frx-cr1/`` for
+release 1.2.1. ``make views`` writes the same files, with the generator line that names
+``flow/views.tcl``, and sign-off's rebuilt check compares each committed file with the one just built.
+Take the views of the release that you integrate from its folder, and the database, GDS, netlist and
+parasitics from a build of that release's commit.
+
 The abstract's obstructions follow the block's metal exactly within 1 um of each edge and are grown
 and merged further in. Each signal pin is cut out with its layer's minimum spacing on either side and
 one track pitch ahead of its inner end, so the last 0.05 um of the pin's own wire inside the block is

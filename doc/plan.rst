@@ -462,18 +462,20 @@ are a unit's flip-flops other than its wide data registers (the output stage's f
 hold buffer's stream data and the deskew read data) and the synchronizer stages. The datapath trees
 (CRC, FEC, lane and output data) get no group.
 
-==========  ===================  =================  ======
-Region      Unit                 Control registers  Groups
-==========  ===================  =================  ======
-verdict     ``u_verdict``        610                14
-hold        ``u_hold_buffer``    166                8
-out         ``u_out``            20                 4
-apb         ``u_apb``            273                8
-counters    ``u_counters``       256                8
-deskew      ``u_deskew_read``    307                6
-==========  ===================  =================  ======
+==========  ===================  ================  ======
+Region      Unit                 Sequential cells  Groups
+==========  ===================  ================  ======
+verdict     ``u_verdict``        610               14
+hold        ``u_hold_buffer``    166               8
+out         ``u_out``            20                4
+apb         ``u_apb``            273               8
+counters    ``u_counters``       256               8
+deskew      ``u_deskew_read``    307               6
+==========  ===================  ================  ======
 
-The verdict and NAK logic gets the most groups, since its rules are the likeliest to change, and
+The counts are the sequential cells that the placement stage clusters, clock gates among them. The
+spare report counts flip-flops by name, so its figures are a little lower. The verdict and NAK logic gets
+the most groups, since its rules are the likeliest to change, and
 the deskew control only a few. Within a region, the groups stand where the control registers
 cluster after the timing-driven global placement: the registers are divided into as many clusters as
 the region has groups, and each group starts at the register nearest its cluster's centre. Settings
@@ -488,7 +490,7 @@ Cells are named ``spare_REGION_NN_KIND``.
 The groups are placed by the timing-driven placement stage, after global placement, repair and
 sizing, and are legalized with every other cell. Placed ahead of repair, the same groups changed
 repair's course by two sized cells in 29,680 and cost 127 um2 more than release 1.1 after routing
-(run SP1), so they come after it (run SP2). The combinational spares, the tie cells and the tie nets are
+(run SP1), so they come after it (run R11, the build of release 1.2). The combinational spares, the tie cells and the tie nets are
 dont_touch, so that later repair, sizing and buffer removal leave them. The flip-flop is not
 dont_touch, because the tree builder stops on a fixed register, but with its clock tied it has no
 timing path that sizing would act on and no clock pin that the tree builder would count as a sink.

@@ -124,7 +124,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Release 1.1: cells, area and standard-cell power below release 1.0's (114,067 cells, 16,661.4 um2,
+# Releases 1.1 and 1.2: cells, area and standard-cell power below release 1.0's (114,067 cells, 16,661.4 um2,
 # 83.12 mW), at the same workload; total power no higher than 1.0's 250.77 mW
 [[goal]]
 figure = "placed_cells"
@@ -142,3 +142,16 @@ max = 79.0
 [[goal]]
 figure = "power_mw"
 max = 250.77
+
+# Hand-off views of the release, committed as generated files of make views (flow/views.tcl)
+[[rebuilt]]
+committed = "views/frx/frx.lef"
+built = "build/views/frx.lef"
+
+[[rebuilt]]
+committed = "views/frx/frx_*.lib"
+built = "build/views/frx_*.lib"
+
+[[rebuilt]]
+committed = "views/frx/frx_*.sdc"
+built = "build/views/frx_*.sdc"
