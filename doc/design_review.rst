@@ -125,3 +125,61 @@ C4    The trunks of the asynchronous clocks and the raw      minor     The clock
       resets leave the entry side by side toward the same              and the resets are kept off the clock tracks.       and spacing; SO3's drc and routing
       RAMs.
 ====  =====================================================  ========  ==================================================  ==========================================
+
+Spare cells and change CR1
+--------------------------
+
+The plan for release 1.2 (spare cells) and release 1.2.1 (change CR1 in metal alone) was reviewed as a
+whole, and CR1 alone again by one reviewer with only the requirements and the plan, for mode changes
+and errors. Rows E are the first review's, rows K the second's.
+
+====  =====================================================  ========  ==================================================  ==========================================
+Row   Failing case                                           Severity  Fix                                                 Covered by
+====  =====================================================  ========  ==================================================  ==========================================
+E1    About 150 groups on a 20 um grid add some 1,500 cells  serious   48 groups over the control logic alone, none over   1.2's goals in sign-off runs SO11 and
+      and 157 um2, which puts 1.2 near 105,700 cells and               the datapath trees, inside 1.1's goals, which stay  SO12; the spare report's count of groups
+      15,850 um2, over 1.1's goals.                                    the goals of 1.2 and 1.2.1.                         by region
+E2    With NAK_TIMEOUT 0, a replay that arrives unreadable   serious   CR1 stops only the timer's repeats. A NAK that an   the patched bench's ``replay`` run: an
+      is NAKed again and an unreadable flit while dropping             event calls for is still sent.                      unanswered selective and go-back NAK not
+      repeats the go-back NAK, so "sent once" contradicts                                                                  repeated in 70,000 cycles, an unreadable
+      the NAK rules that CR1 keeps.                                                                                        replay NAKed again, writes of 200 to 0 and
+                                                                                                                           0 to 200 with a NAK outstanding
+E3    Wiring ``apb_pwdata[0]`` straight to ``nak_reg[0]``    serious   The OR gate stays in the path, its zero-test input  the ECO stage's hold report to
+      removes the OR gate from a path with 0 ns of minimum             tied low.                                           ``u_apb.nak_reg[0]/D`` in both modes at
+      input delay, and no hold cell can be added.                                                                          FF; frx-cr1's slack check
+E4    A rebuild at another thread count places differently,  serious   The ECO stage fails unless its start has release    the ECO stage's digest check, seen to fail
+      and the frozen check still passes, because its start             1.2's final DEF digest, and the layout's thread     on a start built at 8 threads (run R12)
+      is that rebuild.                                                 count is pinned at 4, apart from sign-off's job
+                                                                       count.
+E5    The router also moves neighbours and clock trunks,     serious   The patch nets are routed with every other net      the ECO record's arrival comparison of
+      which the frozen check's clock_tree item does not                held as special wiring, and every sink's clock      every sink at SS and FF and its table of
+      hold, with +6.6 ps of hold at FF.                                arrival at SS and FF is compared before and after.  the layers that changed
+K1    With the timer off, a lost selective NAK is repaired   serious   None in the block: CR1 is the customer's change,    not tested, since the bench has no
+      only by the transmitter. If its replay timer restarts            and the block never NAKs a row that the             transmitter with a replay timer; *Kenmare-
+      at every replay, the go-back NAKs of a full buffer               transmitter has answered. The interface says that   FRX interface*, section APB port, states
+      keep restarting it and the hole is never replayed.               the timer may be off only where the transmitter's   the condition
+                                                                       replay timer runs from its oldest unacknowledged
+                                                                       flit.
+K2    "Applies at once" cannot hold across the APB to        minor     The zero test reads the ``core_clk`` copy of        frx-cr1's crossing check (no new
+      ``core_clk`` handshake, and a zero test on the APB               NAK_TIMEOUT, which the handshake loads. The value   crossing); the patched bench's write of
+      register would be an unsynchronized crossing.                    applies once the handshake has carried it.          200 to 0 with a NAK outstanding
+K3    Re-enabling the timer while a row waits has no stated  minor     The timer is a 16-bit up-counter compared, greater  the patched bench's write of 0 to 200 with
+      outcome: the counter kept running while off.                     or equal, with the configured count less one, so a  a NAK outstanding: the repeat comes within
+                                                                       write of T repeats within T cycles.                 200 cycles
+K4    A reset of one domain alone can leave the APB          minor     None needed: the APB side carries the whole         the reset sweeps ``reset_core`` and
+      register and its ``core_clk`` copy apart, so the                 configuration again after a reset of either         ``reset_rx``; the timer's state after a
+      timer is on while 0 reads back, or the reverse.                  domain, so the copy follows the register once the   single reset at NAK_TIMEOUT 0 is not
+                                                                       handshake has run.                                  checked by a test
+K5    "Only spares are reconnected" is broken by CR1 itself  minor     The ECO stage lets a pin of another cell move only  the ECO stage's own rule, seen to fail on
+      (the OR gate's input, the expiry's NOR), and the                 to a net that a spare drives or to a spare's tie    a patch that moves an output; the spare
+      source of the constant is not named.                             net, and the patch description names every pin      report on the ECO's DEF with the patch's
+                                                                       with its net. The constant is the nearest spare     spares listed as used
+                                                                       group's tie.
+K6    The OR gate and its tie value were assumed, not        minor     The gate is ``_152186_``, an AO332 whose B2 input   equivalence of the ECO's netlist with the
+      located; synthesis may have merged the gate.                     takes the zero test, and B2 is tied low. The hold   patched RTL (the project's own check and
+                                                                       reason stands: 20.1 ps at FF into ``nak_reg[0]``    sign-off's equiv and rtl)
+                                                                       before the change.
+K7    Firmware that writes 0 for the shortest timeout now    minor     The interface states that 0 turns the timer off     the patched bench: 0 reads back as 0, and
+      turns the timer off.                                             from release 1.2.1 and that earlier releases store  a sweep writes each power of two from 1 to
+                                                                       1.                                                  2048
+====  =====================================================  ========  ==================================================  ==========================================

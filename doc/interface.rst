@@ -100,7 +100,11 @@ continuing with new flits. A NAK may name the sequence number that follows the l
 an unreadable flit arrived in DIRECT. The transmitter then sends that flit normally.
 
 A NAK can repeat. The same row is NAKed again when its replay arrives unreadable and after each
-timeout. ``nak_valid`` is 0 while ``core_rst_n`` is asserted.
+timeout of NAK_TIMEOUT ``core_clk`` cycles. While the block drops flits, its go-back NAK is sent again
+when an unreadable flit arrives and after each timeout. With NAK_TIMEOUT 0 the timer is off, so no
+NAK is repeated for want of an answer, and only an unreadable replay or an unreadable flit while
+dropping repeats one. You can then leave the retry to the replay timer of the transmit link layer.
+``nak_valid`` is 0 while ``core_rst_n`` is asserted.
 
 APB port
 --------
@@ -124,8 +128,8 @@ Address  Name               Access  Clock     Reset        Fields
                                                            lane *L* in bits 4\ *L* + 3 to 4\ *L*
 0x00C    LANE_MAP_HI        RW      apb_clk   0xFEDC_BA98  logical lanes 8 to 15
 0x010    SKP_INTERVAL       RW      apb_clk   256          [11:0] flits between SKP ordered sets; below 16 stores 16
-0x014    NAK_TIMEOUT        RW      apb_clk   2048         [15:0] ``core_clk`` cycles before a reserved row's NAK
-                                                           repeats; 0 stores 1
+0x014    NAK_TIMEOUT        RW      apb_clk   2048         [15:0] ``core_clk`` cycles before an unanswered NAK
+                                                           repeats; 0 turns the timer off (CR1, release 1.2.1)
 0x018    STATUS             RO      core_clk  0            [0] ALIGNED, [1] QUEUED, [2] DROPPING, [14:8] hold-buffer
                                                            rows valid or reserved
 0x020    RAW_CRC_FAIL       RW0     core_clk  0            even halves whose raw CRC failed
@@ -144,7 +148,19 @@ A write to CTRL, LANE_MAP_LO, LANE_MAP_HI, SKP_INTERVAL or NAK_TIMEOUT completes
 then carries the whole configuration to ``core_clk``. A second configuration write waits, with
 ``apb_pready`` 0, while the first is still being carried. A change of the lane map, REVERSE or
 SKP_INTERVAL, or a write of 1 to REALIGN, starts a realignment, and the new map and interval apply
-from it. NAK_TIMEOUT applies at once.
+from it. NAK_TIMEOUT applies as soon as the handshake has carried it to ``core_clk``, also to the NAKs
+already sent. A write of 0 stops their repeats, and a write of N while the timer is off repeats them
+within N ``core_clk`` cycles. The configuration is carried again after a reset of either domain, so
+after ``core_rst_n`` or ``apb_rst_n`` alone the timer follows the register once the handshake has
+run.
+
+Turn the timer off only where the transmitter's replay timer runs from its oldest unacknowledged
+flit and is not restarted by the replays that go-back NAKs call for. With the timer off, a lost
+selective NAK is repaired only by that timer, and under full load a go-back NAK per round trip would
+otherwise keep a hole in the hold buffer from being replayed.
+
+From release 1.2.1 (CR1), a write of 0 to NAK_TIMEOUT stores 0 and reads back 0. Release 1.2 and
+earlier store 1 for a write of 0, the shortest timeout.
 
 Where requests meet
 -------------------
