@@ -22,7 +22,7 @@ DESIGN_FILES := $(wildcard rtl/*.sv)
 endif
 RTL_FILES := $(filter-out rtl/ram_models/%,$(DESIGN_FILES))
 
-.PHONY: all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
+.PHONY: eco eq-cr1-fault cr1-netlist cr1-image cr1-timing cr1-faults cr1-views cr1-synth eq-cr1 all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
   check-floorplan check-spares image route clocks scan-shift xprop unit ci signoff views hold-share cell-breakdown path-classes clean FORCE
 all: synth
 
@@ -183,6 +183,8 @@ eq-flow: $(EQ_FLOW)/passed
 PLACED_DEF ?= $(FLOW_DIR)/4_3_place.def
 
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
+# The ECO's level, with the same options
+SIGNOFF_CR1 = $(subst $(CONFIG),signoff/frx_cr1.toml,$(SIGNOFF))
 
 bench:
 	@echo "==> bench"
@@ -250,6 +252,20 @@ signoff: $(FLOW_DIR)/6_final.odb $(BUILD)/scan/frx_routed.v
 	$(SIM_ENV) python3 scripts/scan_shift.py $(BUILD)/scan/frx_routed.v --build $(BUILD)/scan/routed || status=1; \
 	echo "==> reset X-propagation test"; \
 	$(SIM_ENV) scripts/xprop.sh || status=1; \
+	echo "==> release 1.2.1: ECO CR1 on the final database, patched sources and their synthesis"; \
+	$(MAKE) --no-print-directory eco cr1 cr1-synth cr1-netlist || status=1; \
+	echo "==> hand-off views of release 1.2.1"; \
+	$(MAKE) --no-print-directory cr1-views || status=1; \
+	echo "==> sign-off of frx-cr1"; $(SIGNOFF_CR1) || status=1; \
+	$(MAKE) --no-print-directory eq-cr1 eq-cr1-fault cr1-timing cr1-faults || status=1; \
+	echo "==> spare groups of the ECO's layout, the patch's spares used"; \
+	python3 scripts/spare_report.py --def $(ECO_DIR)/6_final.def --used eco/cr1_patch.tsv \
+	  --report $(OWN_DIR)/spares_cr1.txt || status=1; \
+	echo "==> hold-buffer share, SLVT share and utilization of the ECO's layout"; \
+	python3 scripts/cell_shares.py --def $(ECO_DIR)/6_final.def --flow $(FLOW_DIR) || status=1; \
+	echo "==> clock offset record of the ECO's layout"; \
+	{ OFFSET_RECORD_DB=$(ECO_DIR)/6_final.odb OFFSET_RECORD=$(OWN_DIR)/clock_offsets_cr1.rst \
+	  $(call measure,scripts/offset_record.tcl,$(OWN_DIR)/offset_record_cr1.log); } || status=1; \
 	exit $$status
 
 # Clock insertion delay and skew of the routed layout at SS and FF in both modes, then once with delay
@@ -295,9 +311,10 @@ unit:
 # Hand-off views of the routed block in $(BUILD)/views, one corner a session, each read back by OpenROAD,
 # then a truncated abstract and constraints left unresolved, planted faults that the read-back must fail on
 VIEWS_DIR := $(BUILD)/views
+VIEWS_FROM := $(FLOW_DIR)
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
-VIEWS_ENV = RESULTS_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_ENV = RESULTS_DIR=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR)
 GATED_REFERENCE_SDC = $(VIEWS_DIR)/planted/$(TOP)_shift_ss_gated_reference.sdc
 
 # $(call read_views,SETTINGS,LOG): one read-back session, its figures echoed
@@ -312,12 +329,12 @@ abstract_route = $1 $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/abs
 read_views_fails = if $1 $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/read_views.tcl > $2 2>&1; then \
   echo "read-back passed a planted fault, see $2"; exit 1; fi; grep -F 'read-back failed: $3' $2
 
-views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v
+views: $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.def $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final.v
 	@mkdir -p $(VIEWS_DIR)/logs
 	@echo "==> routed database, DEF, GDS and netlist in $(VIEWS_DIR)"
 	@for suffix in odb def gds v; do \
-	  ln -f $(FLOW_DIR)/6_final.$$suffix $(VIEWS_DIR)/$(TOP).$$suffix 2>/dev/null || \
-	    cp -f $(FLOW_DIR)/6_final.$$suffix $(VIEWS_DIR)/$(TOP).$$suffix; \
+	  ln -f $(VIEWS_FROM)/6_final.$$suffix $(VIEWS_DIR)/$(TOP).$$suffix 2>/dev/null || \
+	    cp -f $(VIEWS_FROM)/6_final.$$suffix $(VIEWS_DIR)/$(TOP).$$suffix; \
 	done
 	@echo "==> abstract"
 	@$(VIEWS_ENV) VIEWS_STEP=abstract $(call router,flow/views.tcl,$(VIEWS_DIR)/logs/abstract.log)
@@ -364,6 +381,156 @@ views: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $
 	  $(call router,flow/views.tcl,$(VIEWS_DIR)/logs/constraints_gated_reference.log)
 	@$(call read_views_fails,$(VIEWS_ENV) READ_VIEWS=constraints VIEWS_CORNER=ss VIEWS_MODE=shift VIEWS_SDC=$(GATED_REFERENCE_SDC),$(VIEWS_DIR)/logs/read_gated_reference.log,constraints $(GATED_REFERENCE_SDC): reference register without a rising clock edge)
 
+# Patched copy of the sources for change CR1
+include eco/cr1.mk
+
+# Metal-only ECO of change CR1 on the final database of release 1.2. It starts only from a database whose
+# DEF has release 1.2's digest, which the layout gives at THREADS=4 alone. Only the patch nets are routed,
+# every other net held, and the wires of all other nets are compared with the start's.
+ECO_DIR := $(BUILD)/eco/cr1
+RELEASE_1_2_DEF_SHA256 := fae54565751f6c61a04e059ebc104ace550d357e0bbcf65f7a216b23dc11ce9c
+ECO_TOP_LAYER ?= M4
+ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_PATCH=eco/cr1_patch.tsv ECO_TOP_LAYER=$(ECO_TOP_LAYER)
+
+# $(call release_digest,DEF): fail unless DEF is release 1.2's final DEF
+release_digest = digest=$$(sha256sum < $1 | cut -d' ' -f1); if [ "$$digest" != "$(RELEASE_1_2_DEF_SHA256)" ]; then \
+  echo "$1 has digest $$digest, not release 1.2's $(RELEASE_1_2_DEF_SHA256)"; exit 1; fi; \
+  echo "$1 is release 1.2's final DEF, digest $$digest"
+
+$(ECO_DIR)/inputs.sha: $(FLOW_DIR)/6_final.def FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/6_final.def eco/cr1_patch.tsv flow/eco_cr1.tcl scripts/eco_def.py $(FLOW_COMMON),$(THREADS) $(ECO_TOP_LAYER))
+
+$(ECO_DIR)/6_final.def: $(ECO_DIR)/inputs.sha
+	@echo "==> ECO CR1: start database"
+	@$(call release_digest,$(FLOW_DIR)/6_final.def)
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "==> ECO CR1: reconnect the spares"
+	@$(ECO_ENV) ECO_STEP=patch $(call router,flow/eco_cr1.tcl,$(ECO_DIR)/logs/patch.log)
+	@grep -E ' -> |^new net|^patched' $(ECO_DIR)/logs/patch.log
+	@echo "==> ECO CR1: hold every other net"
+	python3 scripts/eco_def.py hold $(ECO_DIR)/patched.def $(ECO_DIR)/held.def --nets $(ECO_DIR)/patch_nets.txt
+	@echo "==> ECO CR1: route the patch nets"
+	@$(ECO_ENV) ECO_STEP=route $(call router,flow/eco_cr1.tcl,$(ECO_DIR)/logs/route.log)
+	@echo "==> ECO CR1: splice their routes into the patched DEF"
+	python3 scripts/eco_def.py splice $(ECO_DIR)/patched.def $(ECO_DIR)/routed.def $@.new --nets $(ECO_DIR)/patch_nets.txt
+	python3 scripts/eco_def.py compare $(FLOW_DIR)/6_final.def $@.new --report $(ECO_DIR)/wires.rpt \
+	  --expect-nets $(ECO_DIR)/patch_nets.txt
+	@mv -f $@.new $@
+	@echo "==> ECO CR1: database, netlist, parasitics and GDS"
+	@$(ECO_ENV) ECO_STEP=final $(call router,flow/eco_cr1.tcl,$(ECO_DIR)/logs/final.log)
+
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def ;
+
+eco: $(ECO_DIR)/6_final.def
+
+# Clock arrival of every sink and the touched paths before and after the ECO, in both modes at SS and FF,
+# then the same comparison with one sink planted 5 ps late, which must fail
+ECO_TIMING := $(ECO_DIR)/timing
+
+cr1-timing: $(ECO_DIR)/6_final.def
+	@mkdir -p $(ECO_TIMING)
+	@for mode in func shift; do for side in before after; do \
+	  echo "==> clock arrivals and touched paths $$side the ECO, mode $$mode"; \
+	  database=$(FLOW_DIR)/6_final.odb; [ $$side = after ] && database=$(ECO_DIR)/6_final.odb; \
+	  ECO_TIMING_DB=$$database ECO_TIMING_MODE=$$mode ECO_TIMING_OUT=$(ECO_TIMING)/$${side}_$$mode \
+	    ECO_TIMING_NETS=$(ECO_DIR)/path_nets.txt $(call measure,scripts/eco_timing.tcl,$(ECO_TIMING)/$${side}_$$mode.log) \
+	    | grep -E '^(hold to|clock arrivals|touched)'; \
+	done; done
+	python3 scripts/eco_report.py $(ECO_TIMING) --report $(ECO_TIMING)/report.txt
+	@echo "==> the same comparison with one sink planted 5 ps late, a planted fault"
+	@rm -rf $(ECO_TIMING)/planted && mkdir -p $(ECO_TIMING)/planted && cp $(ECO_TIMING)/*.tsv $(ECO_TIMING)/planted/
+	@awk -F'\t' -v OFS='\t' 'NR == 1 {$$3 = $$3 + 5} {print}' $(ECO_TIMING)/after_func.arrivals.tsv \
+	  > $(ECO_TIMING)/planted/after_func.arrivals.tsv
+	python3 scripts/eco_report.py $(ECO_TIMING)/planted --expect-fail > $(ECO_TIMING)/planted/report.txt
+	@grep -E '^(FAIL|PASS)' $(ECO_TIMING)/planted/report.txt
+
+# The ECO stage's own checks on planted faults: a start that is not release 1.2's final DEF, and a patch
+# that moves the output of a cell that is no spare
+cr1-faults: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/6_final.def
+	@echo "==> ECO start check on the routed DEF before fill, a planted fault"
+	@if ( $(call release_digest,$(FLOW_DIR)/5_6_eco_shift.def) ); then \
+	  echo "the start check passed a DEF that is not release 1.2's"; exit 1; fi
+	@echo "==> ECO patch step on a patch that moves an output of a cell that is no spare, a planted fault"
+	@mkdir -p $(ECO_DIR)/planted/logs
+	@if ( ECO_DIR=$(ECO_DIR)/planted ECO_PATCH=tests/cases/cr1_patch_bad.tsv ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_STEP=patch \
+	  $(call router,flow/eco_cr1.tcl,$(ECO_DIR)/planted/logs/patch.log) ) > /dev/null 2>&1; then \
+	  echo "the patch step passed a planted fault, see $(ECO_DIR)/planted/logs/patch.log"; exit 1; fi
+	@grep -h -o 'patch moves the output [^ ]* of a cell that is no spare' $(ECO_DIR)/planted/logs/patch.log
+	@echo "==> wire comparison that allows no net to change, a planted fault"
+	@: > $(ECO_DIR)/planted/no_nets.txt
+	@if python3 scripts/eco_def.py compare $(FLOW_DIR)/6_final.def $(ECO_DIR)/6_final.def \
+	  --expect-nets $(ECO_DIR)/planted/no_nets.txt > $(ECO_DIR)/planted/compare.txt; then \
+	  echo "the wire comparison passed a planted fault"; exit 1; fi
+	@grep -h '^FAIL' $(ECO_DIR)/planted/compare.txt
+
+# Picture of the patch region for runs/: the patch nets' wires alone over the cells
+cr1-image: $(ECO_DIR)/6_final.def
+	@mkdir -p $(IMAGE_DIR)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DIR)/6_final.def IMAGE_NETS=$(ECO_DIR)/patch_nets.txt \
+	  IMAGE_PNG=$(IMAGE_DIR)/eco_cr1.png IMAGE_RESOLUTION=0.05 $(OPENROAD) -no_splash -exit scripts/eco_picture.tcl \
+	  > $(IMAGE_DIR)/eco_cr1.log 2>&1
+	convert $(IMAGE_DIR)/eco_cr1.png -resize 60% -colors 64 runs/eco_cr1.png
+
+# Hand-off views of the ECO's database, built and read back as for release 1.2
+cr1-views: $(ECO_DIR)/6_final.def
+	@$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views
+
+# Synthesis of the patched copy: the netlist that the ECO's layout must equal
+CR1_RTL_FILES = $(addprefix $(CR1_SRC)/,$(RTL_FILES))
+CR1_SYNTH_DIR := $(CR1_DIR)/synth
+
+$(CR1_SYNTH_DIR)/inputs.sha: $(CR1_SRC)/.patched FORCE
+	$(call content_stamp,$@,$(CR1_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_FREED))
+
+$(CR1_SYNTH_DIR)/$(TOP).v: $(CR1_SYNTH_DIR)/inputs.sha
+	@echo "==> synthesis of the patched copy"
+	@$(call synthesize,$(TOP),$(FUNC_SDC),$(CR1_SYNTH_DIR),$(CR1_RTL_FILES),,)
+
+cr1-synth: $(CR1_SYNTH_DIR)/$(TOP).v
+
+# The synthesized netlist of release 1.2 with CR1's cone edited in, which the ECO's layout must equal. A
+# new synthesis of the patched RTL serves to derive the cone, but it rebuilds the flat FEC trees in
+# another form, which sign-off's register-by-register equivalence then leaves undecided.
+CR1_NETLIST := $(CR1_DIR)/netlist/$(TOP).v
+
+$(CR1_NETLIST): $(SYNTH_NETLIST) scripts/cr1_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/cr1_netlist.py $(SYNTH_NETLIST) $@ --expiry _157074_ --substitution _152186_/B2
+
+# Equivalence of that netlist with the patched RTL
+EQ_CR1 := $(BUILD)/eq/cr1
+
+$(EQ_CR1)/inputs.sha: $(CR1_NETLIST) $(CR1_DIR)/design.json FORCE
+	$(call content_stamp,$@,$(CR1_NETLIST) $(CR1_RTL_FILES) tools/equivalence.yaml,$(CLOCKS))
+
+$(EQ_CR1)/passed: $(EQ_CR1)/inputs.sha
+	@echo "==> equivalence of the synthesized netlist with CR1 in it and the patched RTL"
+	@rm -rf $(@D)/in $@
+	@mkdir -p $(@D)/in
+	@$(call reference,$(TOP),$(@D)/in/ref.v,$(CR1_RTL_FILES),,)
+	@cp $(CR1_NETLIST) $(@D)/in/net.v
+	@cp -r $(SYNTH_DIR)/stages $(@D)/in/st
+	@$(call equivalence_job,$(@D),$(TOP),$(call commas,$(CLOCKS)),)
+	@$(call equivalence,$(@D))
+	@touch $@
+
+eq-cr1: $(EQ_CR1)/passed
+
+# The same equivalence on a netlist whose substitution input is tied high, a planted fault
+EQ_CR1_FAULT := $(BUILD)/eq/cr1_fault
+
+eq-cr1-fault: $(EQ_CR1)/passed
+	@echo "==> equivalence with the substitution input tied high, a planted fault"
+	@rm -rf $(EQ_CR1_FAULT) && mkdir -p $(EQ_CR1_FAULT)/in
+	@python3 scripts/cr1_netlist.py $(SYNTH_NETLIST) $(EQ_CR1_FAULT)/in/net.v --expiry _157074_ --substitution _152186_/B2 --tie 1
+	@cp $(EQ_CR1)/in/ref.v* $(EQ_CR1_FAULT)/in/ && cp -r $(SYNTH_DIR)/stages $(EQ_CR1_FAULT)/in/st
+	@$(call equivalence_job,$(EQ_CR1_FAULT),$(TOP),$(call commas,$(CLOCKS)),)
+	@if ( $(call equivalence,$(EQ_CR1_FAULT)) ) > $(EQ_CR1_FAULT)/verdict.txt 2>&1; then \
+	  echo "equivalence passed a planted fault"; exit 1; fi
+	@echo "equivalence failed on the planted fault, as it must:"; cat $(EQ_CR1_FAULT)/verdict.txt
+
+cr1-netlist: $(CR1_NETLIST)
+
 # Layout measurements on a routed build: hold cells told by the stage that adds them, the cells that
 # the layout adds by kind, and the path classes at SS and FF. MEASURED_FLOW names another build's
 # stages, which are then read as they stand.
@@ -398,8 +565,9 @@ CI_LAYOUT_STEPS := place eq-flow early check-floorplan check-spares scan-shift x
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@echo "==> ci step bench-mutants, beside the layout, log in $(BUILD)/ci/bench-mutants.log"
-	@$(MAKE) --no-print-directory bench-mutants > $(BUILD)/ci/bench-mutants.log 2>&1 & bench=$$!; \
+	@echo "==> ci step bench-mutants, then the same for the patched copy of CR1, beside the layout, log in $(BUILD)/ci/bench-mutants.log"
+	@{ $(MAKE) --no-print-directory bench-mutants; base=$$?; $(MAKE) --no-print-directory cr1-bench; patched=$$?; \
+	  [ $$base -eq 0 ] && [ $$patched -eq 0 ]; } > $(BUILD)/ci/bench-mutants.log 2>&1 & bench=$$!; \
 	passed=0; failed=0; layout=ok; \
 	for step in $(CI_LAYOUT_STEPS); do \
 	  echo "==> ci step $$step"; \
