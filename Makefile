@@ -230,12 +230,15 @@ $(BUILD)/scan/frx_routed.v: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(@D)
 	@$(call netlist_from_db,$<,$@)
 
+# frx is signed off beside the project's own scripts, and frx-cr1 beside frx once the ECO and its views
+# are built. Each sign-off's output is printed when it ends.
 signoff: $(FLOW_DIR)/6_final.odb $(BUILD)/scan/frx_routed.v
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
 	echo "==> hand-off views, which sign-off compares with the committed ones"; \
 	$(MAKE) --no-print-directory views || status=1; \
-	echo "==> sign-off"; $(SIGNOFF) || status=1; \
+	echo "==> sign-off of frx, log in $(OWN_DIR)/signoff_frx.log"; \
+	$(SIGNOFF) > $(OWN_DIR)/signoff_frx.log 2>&1 & frx=$$!; \
 	$(MAKE) --no-print-directory clocks || status=1; \
 	echo "==> spare groups of the routed layout"; \
 	python3 scripts/spare_report.py --def $(FLOW_DIR)/6_final.def --report $(OWN_DIR)/spares.txt || status=1; \
@@ -253,10 +256,13 @@ signoff: $(FLOW_DIR)/6_final.odb $(BUILD)/scan/frx_routed.v
 	echo "==> reset X-propagation test"; \
 	$(SIM_ENV) scripts/xprop.sh || status=1; \
 	echo "==> release 1.2.1: ECO CR1 on the final database, patched sources and their synthesis"; \
-	$(MAKE) --no-print-directory eco cr1 cr1-synth cr1-netlist || status=1; \
+	cr1=ok; $(MAKE) --no-print-directory eco cr1 cr1-synth cr1-netlist || { status=1; cr1=failed; }; \
 	echo "==> hand-off views of release 1.2.1"; \
 	$(MAKE) --no-print-directory cr1-views || status=1; \
-	echo "==> sign-off of frx-cr1"; $(SIGNOFF_CR1) || status=1; \
+	if [ $$cr1 = ok ]; then \
+	  echo "==> sign-off of frx-cr1, log in $(OWN_DIR)/signoff_frx_cr1.log"; \
+	  $(SIGNOFF_CR1) > $(OWN_DIR)/signoff_frx_cr1.log 2>&1 & patched=$$!; \
+	else echo "sign-off of frx-cr1: not run, the ECO failed"; status=1; fi; \
 	$(MAKE) --no-print-directory eq-cr1 eq-cr1-fault cr1-timing cr1-faults || status=1; \
 	echo "==> spare groups of the ECO's layout, the patch's spares used"; \
 	python3 scripts/spare_report.py --def $(ECO_DIR)/6_final.def --used eco/cr1_patch.tsv \
@@ -266,6 +272,12 @@ signoff: $(FLOW_DIR)/6_final.odb $(BUILD)/scan/frx_routed.v
 	echo "==> clock offset record of the ECO's layout"; \
 	{ OFFSET_RECORD_DB=$(ECO_DIR)/6_final.odb OFFSET_RECORD=$(OWN_DIR)/clock_offsets_cr1.rst \
 	  $(call measure,scripts/offset_record.tcl,$(OWN_DIR)/offset_record_cr1.log); } || status=1; \
+	echo "==> sign-off of frx, waiting"; \
+	wait $$frx || status=1; cat $(OWN_DIR)/signoff_frx.log; \
+	if [ $$cr1 = ok ]; then \
+	  echo "==> sign-off of frx-cr1, waiting"; \
+	  wait $$patched || status=1; cat $(OWN_DIR)/signoff_frx_cr1.log; \
+	fi; \
 	exit $$status
 
 # Clock insertion delay and skew of the routed layout at SS and FF in both modes, then once with delay
@@ -565,9 +577,9 @@ CI_LAYOUT_STEPS := place eq-flow early check-floorplan check-spares scan-shift x
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@echo "==> ci step bench-mutants, then the same for the patched copy of CR1, beside the layout, log in $(BUILD)/ci/bench-mutants.log"
-	@{ $(MAKE) --no-print-directory bench-mutants; base=$$?; $(MAKE) --no-print-directory cr1-bench; patched=$$?; \
-	  [ $$base -eq 0 ] && [ $$patched -eq 0 ]; } > $(BUILD)/ci/bench-mutants.log 2>&1 & bench=$$!; \
+	@echo "==> ci step bench-mutants and the same for the patched copy of CR1, beside the layout, logs in $(BUILD)/ci/"
+	@$(MAKE) --no-print-directory bench-mutants > $(BUILD)/ci/bench-mutants.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory cr1-bench > $(BUILD)/ci/cr1-bench.log 2>&1 & patched=$$!; \
 	passed=0; failed=0; layout=ok; \
 	for step in $(CI_LAYOUT_STEPS); do \
 	  echo "==> ci step $$step"; \
@@ -580,6 +592,9 @@ ci:
 	echo "==> ci step bench-mutants, waiting"; \
 	if wait $$bench; then passed=$$((passed + 1)); else echo "ci step bench-mutants: FAILED"; failed=$$((failed + 1)); fi; \
 	cat $(BUILD)/ci/bench-mutants.log; \
+	echo "==> ci step cr1-bench, waiting"; \
+	if wait $$patched; then passed=$$((passed + 1)); else echo "ci step cr1-bench: FAILED"; failed=$$((failed + 1)); fi; \
+	cat $(BUILD)/ci/cr1-bench.log; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 clean:
