@@ -22,7 +22,8 @@ def read_used(path):
         for number, line in enumerate(table, 1):
             if not line.strip() or line.lstrip().startswith("#"):
                 continue
-            used.append((number, line.split("\t")[0].strip()))
+            fields = [field.strip() for field in line.split("\t")]
+            used.append((number, fields[0], fields[1] if len(fields) > 1 else "", fields[2] if len(fields) > 2 else ""))
     return used
 
 
@@ -76,13 +77,23 @@ class SpareReport:
             self.groups[(region, number)][kind] = name
 
         # Mark the cells an ECO has used
+        # A patch line on a cell that is no spare moves one of its input pins, which the DEF must show
         self.used = set()
-        for line, name in used:
+        self.moved = set()
+        for line, name, pin, net in used:
             if name in design["components"] and SPARE_NAME.fullmatch(name):
                 self.used.add(name)
+                if pin and net and (name, pin) not in design["nets"].get(net, []):
+                    self.setup_problems.append(f"line {line} of the used list puts {name}/{pin} on {net}, "
+                                               f"which the layout does not show")
+            elif name in design["components"] and pin and net:
+                self.moved.add((name, pin, net))
+                if (name, pin) not in design["nets"].get(net, []):
+                    self.setup_problems.append(f"line {line} of the used list moves {name}/{pin} to {net}, "
+                                               f"which the layout does not show")
             else:
                 self.setup_problems.append(f"line {line} of the used list names {name or 'nothing'}, "
-                                           f"which is no spare cell")
+                                           f"which is neither a spare cell nor a pin moved to a net")
 
         # Map spare pins to nets
         spares = {name for cells in self.groups.values() for name in cells.values()}
@@ -161,6 +172,26 @@ class SpareReport:
             self.say(f"{region:<10} {count:>7} {len(groups):>6} {full:>5} {len(cells):>6} {used:>5}")
         self.say()
 
+    # List each used cell with the cells that its nets reach and the farthest of them
+    def list_used(self):
+        if not self.used:
+            return
+        self.say(f"{'used cell':<26} {'x um':>8} {'y um':>8} {'nets':>4} {'cells':>5} {'farthest um':>11}  farthest cell")
+        nets = defaultdict(set)
+        for net, terms in self.design["nets"].items():
+            for inst, _ in terms:
+                if inst in self.used:
+                    nets[inst].add(net)
+        for name in sorted(self.used):
+            point = self.centre(name)
+            others = {inst for net in nets[name] for inst, _ in self.design["nets"][net]
+                      if inst not in (name, "PIN") and not inst.endswith("_tie")}
+            far = max(((abs(point[0] - x) + abs(point[1] - y), inst) for inst in others
+                       for x, y in [self.centre(inst) or point]), default=(0.0, "-"))
+            self.say(f"{name:<26} {point[0]:>8.2f} {point[1]:>8.2f} {len(nets[name]):>4} {len(others):>5} "
+                     f"{far[0]:>11.2f}  {far[1]}")
+        self.say()
+
     # Measure from each control register to the nearest full group of its own region
     def list_reach(self):
         self.reach_problems = []
@@ -226,7 +257,7 @@ class SpareReport:
                                 f"not by {tie}/L alone")
                 ties[group] = False
             for inst, term in terms:
-                if inst not in cells.values():
+                if inst not in cells.values() and (inst, term, net) not in self.moved:
                     problems.append(f"{net} also reaches {inst}/{term}, which is no cell of its group")
 
         # Check the inputs of the unused cells
@@ -327,6 +358,7 @@ def main():
 
     spares = SpareReport(design, masters, settings, used)
     spares.list_groups()
+    spares.list_used()
     spares.list_reach()
     spares.check_tied()
     spares.check_unloaded()
