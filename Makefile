@@ -22,7 +22,7 @@ DESIGN_FILES := $(wildcard rtl/*.sv)
 endif
 RTL_FILES := $(filter-out rtl/ram_models/%,$(DESIGN_FILES))
 
-.PHONY: eco eq-cr1-fault cr1-netlist cr1-image cr1-timing cr1-faults cr1-views cr1-synth eq-cr1 all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
+.PHONY: ff-arcs eco eq-cr1-fault cr1-netlist cr1-image cr1-timing cr1-faults cr1-views cr1-synth eq-cr1 all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
   check-floorplan check-spares image route clocks scan-shift xprop unit ci signoff views hold-share cell-breakdown path-classes clean FORCE
 all: synth
 
@@ -474,6 +474,11 @@ cr1-faults: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/6_final.def
 	  --expect-nets $(ECO_DIR)/planted/no_nets.txt > $(ECO_DIR)/planted/compare.txt; then \
 	  echo "the wire comparison passed a planted fault"; exit 1; fi
 	@grep -h '^FAIL' $(ECO_DIR)/planted/compare.txt
+	@echo "==> spare report with the patch's used cells on release 1.2's DEF, which lacks the patch, a planted fault"
+	@if python3 scripts/spare_report.py --def $(FLOW_DIR)/6_final.def --used eco/cr1_patch.tsv \
+	  --report $(ECO_DIR)/planted/spares.txt > $(ECO_DIR)/planted/spares.log; then \
+	  echo "the spare report passed a planted fault"; exit 1; fi
+	@grep -h -m 3 'does not show' $(ECO_DIR)/planted/spares.log
 
 # Picture of the patch region for runs/: the patch nets' wires alone over the cells
 cr1-image: $(ECO_DIR)/6_final.def
@@ -542,6 +547,26 @@ eq-cr1-fault: $(EQ_CR1)/passed
 	@echo "equivalence failed on the planted fault, as it must:"; cat $(EQ_CR1_FAULT)/verdict.txt
 
 cr1-netlist: $(CR1_NETLIST)
+
+# The XOR and XNOR arcs at FF on the routed build, with the libraries read as the flow reads them (SS
+# first), as sign-off and the views read them (FF alone) and in the other order, then a run without
+# parasitics, which must fail
+FF_ARCS_DIR := $(BUILD)/ff_arcs
+
+ff-arcs: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef
+	@mkdir -p $(FF_ARCS_DIR)
+	@for corners in "ss ff" "ff" "ff ss"; do \
+	  name=$$(echo $$corners | tr ' ' _); echo "==> XOR and XNOR arcs with the libraries of $$corners"; \
+	  FF_ARCS_DB=$(FLOW_DIR)/6_final.odb FF_ARCS_SPEF=$(FLOW_DIR)/6_final.spef FF_ARCS_CORNERS="$$corners" \
+	    FF_ARCS_OUT=$(FF_ARCS_DIR)/$$name $(call measure,scripts/ff_arcs.tcl,$(FF_ARCS_DIR)/$$name.log) || exit 1; \
+	done
+	python3 scripts/ff_arcs_compare.py $(FF_ARCS_DIR)/ss_ff.pins.tsv $(FF_ARCS_DIR)/ff.pins.tsv > $(FF_ARCS_DIR)/compare.txt
+	@head -n 4 $(FF_ARCS_DIR)/compare.txt
+	@echo "==> the same without parasitics, a planted fault"
+	@if ( FF_ARCS_DB=$(FLOW_DIR)/6_final.odb FF_ARCS_SPEF=$(FF_ARCS_DIR)/missing.spef FF_ARCS_CORNERS=ff \
+	  FF_ARCS_OUT=$(FF_ARCS_DIR)/planted $(call measure,scripts/ff_arcs.tcl,$(FF_ARCS_DIR)/planted.log) ) > /dev/null 2>&1; then \
+	  echo "the arc report passed a planted fault"; exit 1; fi
+	@grep -h -m 1 'no parasitics' $(FF_ARCS_DIR)/planted.log
 
 # Layout measurements on a routed build: hold cells told by the stage that adds them, the cells that
 # the layout adds by kind, and the path classes at SS and FF. MEASURED_FLOW names another build's
