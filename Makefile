@@ -230,8 +230,8 @@ $(BUILD)/scan/frx_routed.v: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(@D)
 	@$(call netlist_from_db,$<,$@)
 
-# frx is signed off beside the project's own scripts, and frx-cr1 beside frx once the ECO and its views
-# are built. Each sign-off's output is printed when it ends.
+# frx is signed off beside the project's own scripts and the ECO, and frx-cr1 after it, since two
+# sign-offs at once came within 3 GB of the machine's 47 GB
 signoff: $(FLOW_DIR)/6_final.odb $(BUILD)/scan/frx_routed.v
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
@@ -259,10 +259,6 @@ signoff: $(FLOW_DIR)/6_final.odb $(BUILD)/scan/frx_routed.v
 	cr1=ok; $(MAKE) --no-print-directory eco cr1 cr1-synth cr1-netlist || { status=1; cr1=failed; }; \
 	echo "==> hand-off views of release 1.2.1"; \
 	$(MAKE) --no-print-directory cr1-views || status=1; \
-	if [ $$cr1 = ok ]; then \
-	  echo "==> sign-off of frx-cr1, log in $(OWN_DIR)/signoff_frx_cr1.log"; \
-	  $(SIGNOFF_CR1) > $(OWN_DIR)/signoff_frx_cr1.log 2>&1 & patched=$$!; \
-	else echo "sign-off of frx-cr1: not run, the ECO failed"; status=1; fi; \
 	$(MAKE) --no-print-directory eq-cr1 eq-cr1-fault cr1-timing cr1-faults || status=1; \
 	echo "==> spare groups of the ECO's layout, the patch's spares used"; \
 	python3 scripts/spare_report.py --def $(ECO_DIR)/6_final.def --used eco/cr1_patch.tsv \
@@ -270,14 +266,12 @@ signoff: $(FLOW_DIR)/6_final.odb $(BUILD)/scan/frx_routed.v
 	echo "==> hold-buffer share, SLVT share and utilization of the ECO's layout"; \
 	python3 scripts/cell_shares.py --def $(ECO_DIR)/6_final.def --flow $(FLOW_DIR) || status=1; \
 	echo "==> clock offset record of the ECO's layout"; \
-	{ OFFSET_RECORD_DB=$(ECO_DIR)/6_final.odb OFFSET_RECORD=$(OWN_DIR)/clock_offsets_cr1.rst \
+	{ OFFSET_RECORD_DB=$(ECO_DIR)/6_final.odb OFFSET_RECORD=$(OWN_DIR)/clock_offsets_cr1.rst RECORD_PREVIOUS=doc/clock_offsets.rst \
 	  $(call measure,scripts/offset_record.tcl,$(OWN_DIR)/offset_record_cr1.log); } || status=1; \
 	echo "==> sign-off of frx, waiting"; \
 	wait $$frx || status=1; cat $(OWN_DIR)/signoff_frx.log; \
-	if [ $$cr1 = ok ]; then \
-	  echo "==> sign-off of frx-cr1, waiting"; \
-	  wait $$patched || status=1; cat $(OWN_DIR)/signoff_frx_cr1.log; \
-	fi; \
+	if [ $$cr1 = ok ]; then echo "==> sign-off of frx-cr1"; $(SIGNOFF_CR1) || status=1; \
+	else echo "sign-off of frx-cr1: not run, the ECO failed"; status=1; fi; \
 	exit $$status
 
 # Clock insertion delay and skew of the routed layout at SS and FF in both modes, then once with delay
@@ -397,7 +391,7 @@ views: $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.def $(VIEWS_FROM)/6_final
 include eco/cr1.mk
 
 # Metal-only ECO of change CR1 on the final database of release 1.2. It starts only from a database whose
-# DEF has release 1.2's digest, which the layout gives at THREADS=4 alone. Only the patch nets are routed,
+# DEF has release 1.2's digest, built at THREADS=4 (8 gave the same). Only the patch nets are routed,
 # every other net held, and the wires of all other nets are compared with the start's.
 ECO_DIR := $(BUILD)/eco/cr1
 RELEASE_1_2_DEF_SHA256 := fae54565751f6c61a04e059ebc104ace550d357e0bbcf65f7a216b23dc11ce9c

@@ -148,9 +148,9 @@ E3    Wiring ``apb_pwdata[0]`` straight to ``nak_reg[0]``    serious   The OR ga
       removes the OR gate from a path with 0 ns of minimum             tied low.                                           ``u_apb.nak_reg[0]/D`` in both modes at
       input delay, and no hold cell can be added.                                                                          FF; frx-cr1's slack check
 E4    A rebuild at another thread count places differently,  serious   The ECO stage fails unless its start has release    the ECO stage's digest check, seen to fail
-      and the frozen check still passes, because its start             1.2's final DEF digest, and the layout's thread     on a start built at 8 threads (run R12)
-      is that rebuild.                                                 count is pinned at 4, apart from sign-off's job
-                                                                       count.
+      and the frozen check still passes, because its start             1.2's final DEF digest, and the layout's thread     on R16, a clean build with one spare group
+      is that rebuild.                                                 count is pinned at 4, apart from sign-off's job     fewer; R12, a clean build at 8 threads,
+                                                                       count.                                              gave release 1.2's digest
 E5    The router also moves neighbours and clock trunks,     serious   The patch nets are routed with every other net      the ECO record's arrival comparison of
       which the frozen check's clock_tree item does not                held as special wiring, and every sink's clock      every sink at SS and FF and its table of
       hold, with +6.6 ps of hold at FF.                                arrival at SS and FF is compared before and after.  the layers that changed

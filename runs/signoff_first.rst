@@ -28,8 +28,8 @@ lvs            7 of 8        1413 s  the RAMs are black boxes taken as their LEF
                                      extracted, the GDS's metal and vias traced to the cells' pins
 gatesim        24 of 25      1558 s
 grid           7 of 8        1662 s
-rtl            7 of 8        1691 s  218 of 57,632 compare points, all in ``u_crc_post``, rest on
-                                     20,000 random cycles, not on a full proof
+rtl            7 of 8        1691 s  218 of 57,632 compare points rest on 20,000 random cycles, not
+                                     on a full proof; the note names the first three, in ``u_crc_post``
 mutants        2 of 2        2142 s  survivors include a stuck kill select of one lane slice, the
                                      test clock mux in the APB path and a stuck deskew write enable
 power          6 of 7        2721 s  activity from a run without cell delays; RAM power is what
