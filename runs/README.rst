@@ -11,7 +11,8 @@ the last column is a file of this folder with that title.
 
 The global-route logs of R3 to R5 and T1 to T3 were not kept, so their overflow is unknown. R6 and R7,
 rebuilds of release 1.0, kept theirs: no gcell edge over the full capacity, and 10,343 edges over the
-adjusted capacity that global routing aims for.
+adjusted capacity that global routing aims for. R12 to R14 have R11's final DEF digest, so their
+routing is R11's. Row E1 is the metal-only ECO of change CR1, timed on the paths that it touched (path).
 
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================
 Run   Stage reached    Netlist                                   WNS            TNS   Hold WNS      Overflow              DRC           Std-cell area  Record
@@ -57,4 +58,15 @@ SO8   sign-off         R9, with --record                         +78.0          
 R10   routed           release commit 78b2377, clean clone       +69.6          0     -11.4         0 over full capacity  0             15,696 um2     Release 1.1
 SO9   sign-off         R10, in make signoff                      +78.0          0     +6.6          n/a                   0 judged      15,696 um2     Release 1.1
 SO10  release          R9 moved on to 78b2377                    +78.0          0     +6.6          n/a                   0 judged      15,696 um2     Release 1.1
+SP1   routed           spares ahead of placement repair          +38.7          0     -13.0         0 over full capacity  0             15,823 um2     Release 1.2
+SP2   routed           SP1 moved on, stale chain table           +62.0          0     +2.5          not kept              0             15,677 um2     Release 1.2
+R11   routed           b0ef93c, clean clone                      +73.2          0     -8.3          0 over full capacity  0             15,687 um2     Release 1.2
+SO11  sign-off         R11, with --record                        +74.9          0     +4.7 (shift)  n/a                   0 judged      15,687 um2     Release 1.2
+R12   routed           e6dce0a, clean clone, THREADS=8           +73.2          0     -8.3          as R11                0             15,687 um2     Release 1.2
+R13   routed           72c7751, clean clone                      +73.2          0     -8.3          as R11                0             15,687 um2     Release 1.2
+SO12  release          R13, in make signoff                      +74.9          0     +4.7 (shift)  n/a                   0 judged      15,687 um2     Release 1.2
+R14   routed           working tree, as R13                      +73.2          0     -8.3          as R11                0             15,687 um2     Change CR1 in metal
+E1    ECO              R14 with change CR1 on 17 spares          +38.9 (path)   0     +22.1 (path)  n/a                   0 (router)    15,687 um2     Change CR1 in metal
+R16   routed           19b8088, one spare group fewer            not timed      n/a   not timed     not kept              not run       not recorded   Release 1.2
+SO13  sign-off         E1, frx-cr1 with --record                 killed         n/a   killed        n/a                   n/a           n/a            Change CR1 in metal
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================
