@@ -1,0 +1,173 @@
+Change CR1 in metal
+===================
+
+Release 1.2.1 makes change CR1 (*Kenmare-FRX interface*, section APB port) on release 1.2's routed
+database with metal and vias alone. Its cells, places, pins, outline and clock tree are release 1.2's.
+E1 is the ECO stage (``make eco``) on R14, the rebuild of release 1.2 in the working tree, whose final
+DEF has release 1.2's digest ``fae54565...``. Its own final DEF has the digest
+``42e79d7dba53d9b636e5b93ed09978514212dd7bb301336ea9c2095161403c25``.
+
+The changed cone
+----------------
+
+CR1 changes two lines of the RTL. The APB side no longer stores 1 for a write of 0 to NAK_TIMEOUT,
+and the verdict unit's timer may expire only while its own ``core_clk`` copy of NAK_TIMEOUT is not 0.
+The synthesis of the patched copy (``make cr1-synth``) served to find the cone in release 1.2's
+netlist. It is used for nothing else, because it rebuilds the flat FEC trees in another form: a trial
+sign-off ``equiv`` with it as the synthesized netlist (trial X4) left seven FEC syndrome registers
+undecided. ``scripts/cr1_netlist.py`` makes the same edit in release 1.2's synthesized netlist, which
+frx-cr1 names as its netlist, and the project's equivalence check proves it equal to the patched RTL
+(``make eq-cr1``: EQUIVALENT, mode replace, registers free). With the zero-test input tied high
+instead (``make eq-cr1-fault``) the same check ends NOT-EQUIVALENT, as it must.
+
+In the netlist the cone is:
+
+* the zero test, a tree on the inverted outputs ``_015063_`` to ``_015078_`` of the 16 NAK_TIMEOUT
+  ``core_clk`` registers ``u_apb.nak_timeout``: eight NAND2 (any of two bits set), four NOR2 (four bits clear), two NAND2
+  (any of eight set) and one AO22 wired as an OR, whose output ``cr1_timer_on`` is 1 while NAK_TIMEOUT
+  is not 0;
+* two AO22 gates, each wired as an AND with ``cr1_timer_on``, ahead of both inputs of the NOR
+  ``remap83453``. With both inputs 0 the NOR gives 1, so the OR4 of the terms that block an expiry
+  blocks it while the timer is off;
+* input B2 of ``_152186_``, the AO332 of the APB substitution, moved from the zero test
+  ``_069115_`` to the tie net of spare group ``spare_apb_01``. The gate stays in the path to
+  ``u_apb.nak_reg[0]``, which keeps its delay on a path with 0 ns of minimum input delay.
+
+``eco/cr1_patch.tsv`` names each pin and its net. Three other places for the gating were tried and
+left:
+
+=====  ================================================  ================================================
+Trial  Gating                                            Why it was left
+=====  ================================================  ================================================
+X1     on the decrement's own borrow chain               it arrives 940 ps after the clock at SS; the
+                                                         touched path read -282 ps
+X2     on the inputs of the OR4 of the blocking terms    their wires reach M7, which would be drawn again
+X3     an inverter and a NOR ahead of the same NOR       the touched path read -18.65 ps at SS
+=====  ================================================  ================================================
+
+With the AO22 gates (E1) the worst touched path reads +38.88 ps at SS.
+
+The spares used
+---------------
+
+Seventeen cells of seven groups, all in the APB and verdict regions, from the spare report on E1's DEF
+(``scripts/spare_report.py --used eco/cr1_patch.tsv``). The farthest cell is the farthest one that the
+spare's nets reach.
+
+========================  ========  ========  =====  ===========  ===================================
+Spare                     x (um)    y (um)    Nets   Farthest um  Farthest cell
+========================  ========  ========  =====  ===========  ===================================
+spare_apb_01_nand2_0      71.33     261.22    3      13.53        ``u_apb.lane_map[35]``
+spare_apb_01_nand2_1      71.93     260.95    3      6.32         ``_138978_``
+spare_apb_01_nor2_0       72.04     261.50    3      17.12        ``spare_apb_05_nand2_0``
+spare_apb_04_ao22         81.68     254.48    4      13.23        ``spare_verdict_13_ao22``
+spare_apb_05_nand2_0      76.73     273.91    3      17.71        ``spare_verdict_03_nor2_0``
+spare_apb_05_nand2_1      77.06     274.19    3      14.36        ``spare_apb_07_nor2_0``
+spare_apb_07_nand2_0      67.01     268.51    3      17.39        ``_122836_``
+spare_apb_07_nand2_1      67.23     268.51    3      12.18        ``u_apb.reg_rdata[6]``
+spare_apb_07_nor2_0       67.82     269.06    3      14.36        ``spare_apb_05_nand2_1``
+spare_apb_08_ao22         79.14     265.00    3      26.30        ``spare_verdict_13_ao22``
+spare_apb_08_nand2_0      77.49     264.74    3      6.97         ``_108878_``
+spare_apb_08_nand2_1      77.71     264.74    3      6.51         ``u_apb.nak_timeout[1]``
+spare_apb_08_nor2_0       77.92     264.74    3      10.31        ``spare_apb_05_nand2_1``
+spare_verdict_03_nand2_0  81.49     262.03    3      10.29        ``u_verdict.timer_last[0]``
+spare_verdict_03_nand2_1  81.97     261.76    3      11.64        ``_108334_``
+spare_verdict_03_nor2_0   82.30     261.76    3      17.71        ``spare_apb_05_nand2_0``
+spare_verdict_13_ao22     87.88     247.45    4      26.30        ``spare_apb_08_ao22``
+========================  ========  ========  =====  ===========  ===================================
+
+No spare flip-flop is used, so the clock tree is held whole. The report passes the tie and load checks
+on the 511 unused spares, and 41 of the 48 groups are still full.
+
+Routing
+-------
+
+The patch step reconnects 56 pins on 43 nets, 17 of them new, and destroys the wires of the nets that
+lost a pin. Every other net becomes special wiring in a scratch DEF, the router routes the 43 nets on
+M2 to M4 (378 um, 643 vias, 0 violations, 15 s), and their routes are spliced into the patched DEF.
+The comparison of every wire with release 1.2's DEF finds only the 43 patch nets changed:
+
+======  ==============  ============
+Layer   Shapes removed  Shapes added
+======  ==============  ============
+V1      79              95
+M2      121             150
+V2      62              134
+M3      50              178
+V3      2               169
+M4      3               91
+V4      2               0
+M5      1               0
+======  ==============  ============
+
+M1, V5, M6, V6 and M7 are unchanged, and frx-cr1's ``[frozen]`` table holds V5 to M7. The removed M5
+and V4 shapes belonged to ``_015065_``, the inverted output of NAK_TIMEOUT bit 2, which gained a pin and
+was routed again below M5, so the M5 and V4 masks change too.
+
+Timing before and after
+-----------------------
+
+From ``make cr1-timing`` on R14 and E1, each mode and corner timed alone with the extracted wires.
+Every sink's clock arrival was compared:
+
+======  ======  ======  =======  =========  ==========================
+Mode    Corner  Sinks   Changed  Largest    Sink
+======  ======  ======  =======  =========  ==========================
+func    SS      17,399  1,974    +0.221 ps  ``u_verdict.timer[15]``
+func    FF      17,399  2,005    +0.128 ps  ``u_verdict.timer[15]``
+shift   SS      17,399  2,003    +0.221 ps  ``u_verdict.timer[15]``
+shift   FF      17,399  2,018    +0.126 ps  ``u_verdict.timer[15]``
+======  ======  ======  =======  =========  ==========================
+
+The changes come from the coupling of the new wires to the clock wires nearby. Hold to
+``u_apb.nak_reg[0]/D``, the path of the APB substitution:
+
+======  ======  ==========  ==========
+Mode    Corner  Before      After
+======  ======  ==========  ==========
+func    FF      +20.05 ps   +24.64 ps
+func    SS      +65.45 ps   +80.14 ps
+shift   FF      +44.28 ps   +48.91 ps
+shift   SS      +96.47 ps   +111.22 ps
+======  ======  ==========  ==========
+
+The worst slack through any touched net, in mode func (shift reads the same hold and more setup):
+
+=========================  ===================  =================
+Net                        Setup SS             Hold FF
+=========================  ===================  =================
+``_015063_`` to ``_078_``  +259.8 → +40.5 ps    +18.2 → +22.1 ps
+``_068145_``               +106.5 → +38.9 ps    +175.9 → +200.0 ps
+``net82186``               +346.2 → +271.0 ps   +178.2 → +204.7 ps
+new nets                   +38.9 ps or more     +200.0 ps or more
+=========================  ===================  =================
+
+The NAK_TIMEOUT registers' outputs now also drive the zero test, so their setup slack falls, but the
+timer compare stays the worst touched path at +38.88 ps.
+
+Sign-off
+--------
+
+SO13 is the sign-off of frx-cr1 on E1 with ``--record``. Twice it was stopped by the kernel's memory
+limit while other sign-off runs shared the machine, which is why ``make signoff`` now signs the two
+levels off one after the other. R15, ``make signoff`` in a clean checkout of commit 770f1a9, rebuilt
+E1's final DEF exactly, with every committed view of release 1.2.1, and the ECO's checks passed there:
+the equivalence of the patched netlist, its planted fault, the arrival and touched-path comparison
+with its planted fault, the start check and patch rule on planted faults, the spare report (17 spares
+used, 41 groups full), the hold-cell share (1.66%) and the offset record, whose 120 numbers equal
+release 1.2's.
+
+Picture
+-------
+
+``runs/eco_cr1.png`` shows the patch region, the APB and verdict control in the north of the core, west of
+the middle, with the patch nets' wires alone over the cells and the power straps (``make cr1-image``).
+
+What was not checked
+--------------------
+
+The trials X1 to X4 ran on an earlier build of the same start and are not rebuilt by make. The
+equivalence checker's own comparison of the routed netlist with the RTL is inconclusive, since the
+clock stage clones clock gates, so the layout's equivalence rests on sign-off's equiv check (layout
+against the patched netlist), its rtl check and the project's check of the patched netlist against
+the patched RTL.
