@@ -68,5 +68,6 @@ SO12  release          R13, in make signoff                      +74.9          
 R14   routed           working tree, as R13                      +73.2          0     -8.3          as R11                0             15,687 um2     Change CR1 in metal
 E1    ECO              R14 with change CR1 on 17 spares          +38.9 (path)   0     +22.1 (path)  n/a                   0 (router)    15,687 um2     Change CR1 in metal
 R16   routed           19b8088, one spare group fewer            not timed      n/a   not timed     not kept              not run       not recorded   Release 1.2
-SO13  sign-off         E1, frx-cr1 with --record                 killed         n/a   killed        n/a                   n/a           n/a            Change CR1 in metal
+SO13  sign-off         E1, frx-cr1 with --record                 +54.4          0     +4.7 (shift)  n/a                   0 judged      15,687 um2     Change CR1 in metal
+R15   routed and ECO   770f1a9, clean clone, make signoff        +73.2          0     -8.3          as R11                0             15,687 um2     Change CR1 in metal
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================

@@ -148,14 +148,42 @@ timer compare stays the worst touched path at +38.88 ps.
 Sign-off
 --------
 
-SO13 is the sign-off of frx-cr1 on E1 with ``--record``. Twice it was stopped by the kernel's memory
-limit while other sign-off runs shared the machine, which is why ``make signoff`` now signs the two
-levels off one after the other. R15, ``make signoff`` in a clean checkout of commit 770f1a9, rebuilt
-E1's final DEF exactly, with every committed view of release 1.2.1, and the ECO's checks passed there:
-the equivalence of the patched netlist, its planted fault, the arrival and touched-path comparison
-with its planted fault, the start check and patch rule on planted faults, the spare report (17 spares
-used, 41 groups full), the hold-cell share (1.66%) and the offset record, whose 120 numbers equal
-release 1.2's.
+SO13 is ``signoff run signoff/frx_cr1.toml -j 8 --record`` on E1. Twice it was stopped by the
+kernel's memory limit while other sign-off runs shared the machine, which is why ``make signoff`` now
+signs the two levels off one after the other. Run alone, it took 2 h 8 min and ended::
+
+    PASS  frozen       10 of 10 items passed, 1238 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=15687 ... power_mw=242.78 period_ns=1 setup_slack_ns=0.054434 hold_slack_ns=0.004697 ... std_cell_power_mw=75.573
+    SIGNOFF PASS frx-cr1: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen figures against release 1.2's final DEF:
+
+==================  =====
+Figure              SO13
+==================  =====
+cells_added         0
+cells_removed       0
+cells_resized       0
+cells_moved         0
+nets_rerouted       43
+==================  =====
+
+Its kept items (base layers, ports, pins, pin order, outline, clock tree) and the layers V5, M6, V6 and
+M7 passed. Setup reads +54.4 ps against release 1.2's +74.9 ps. The ECO stage's own timing put the touched
+paths at +38.9 ps, but sign-off's worst setup path was not traced for this record. Hold stays +4.7 ps,
+release 1.2's figure. Its equiv, rtl and gatesim checks passed, the rtl check with 166 points on random
+cycles (209 in SO12), and the mutants of the patched RTL left the same four survivors as release 1.2,
+none of them in the lines that CR1 changes.
+
+R15, ``make signoff`` in a clean checkout of commit 770f1a9, rebuilt E1's final DEF exactly, with
+every committed view of release 1.2.1, and the ECO's checks passed there: the equivalence of the
+patched netlist, its planted fault, the arrival and touched-path comparison with its planted fault, the
+start check and patch rule on planted faults, the spare report (17 spares used, 41 groups full), the
+hold-cell share (1.66%) and the offset record, whose 120 numbers equal release 1.2's. Its two sign-off
+commands stopped at once, since ``--release`` may not be given with ``--record``, so R15 holds no
+sign-off.
 
 Picture
 -------
