@@ -11,7 +11,7 @@ the last column is a file of this folder with that title.
 
 The global-route logs of R3 to R5 and T1 to T3 were not kept, so their overflow is unknown. R6 and R7,
 rebuilds of release 1.0, kept theirs: no gcell edge over the full capacity, and 10,343 edges over the
-adjusted capacity that global routing aims for. R12 to R14 have R11's final DEF digest, so their
+adjusted capacity that global routing aims for. R12 to R14 and R17 have R11's final DEF digest, so their
 routing is R11's. Row E1 is the metal-only ECO of change CR1, timed on the paths that it touched (path).
 
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================
@@ -70,4 +70,7 @@ E1    ECO              R14 with change CR1 on 17 spares          +38.9 (path)   
 R16   routed           19b8088, one spare group fewer            not timed      n/a   not timed     not kept              not run       not recorded   Release 1.2
 SO13  sign-off         E1, frx-cr1 with --record                 +54.4          0     +4.7 (shift)  n/a                   0 judged      15,687 um2     Change CR1 in metal
 R15   routed and ECO   770f1a9, clean clone, make signoff        +73.2          0     -8.3          as R11                0             15,687 um2     Change CR1 in metal
+R17   routed and ECO   5256271, clean clone, make signoff        +73.2          0     -8.3          as R11                0             15,687 um2     Change CR1 in metal
+SO14  release          R17, frx, in make signoff                 +74.9          0     +4.7 (shift)  n/a                   0 judged      15,687 um2     Change CR1 in metal
+SO15  release          R17, frx-cr1, in make signoff             +54.4          0     +4.7 (shift)  n/a                   0 judged      15,687 um2     Change CR1 in metal
 ====  ===============  ========================================  =============  ====  ============  ====================  ============  =============  =======================================

@@ -171,8 +171,11 @@ nets_rerouted       43
 ==================  =====
 
 Its kept items (base layers, ports, pins, pin order, outline, clock tree) and the layers V5, M6, V6 and
-M7 passed. Setup reads +54.4 ps against release 1.2's +74.9 ps. The ECO stage's own timing put the touched
-paths at +38.9 ps, but sign-off's worst setup path was not traced for this record. Hold stays +4.7 ps,
+M7 passed. Setup reads +54.4 ps against release 1.2's +74.9 ps. Sign-off's worst setup path (its setup report of
+func at SS, read in SO13 and again in SO15) is a touched path: the timer compare from
+``u_verdict.timer[1]`` through the spare ``spare_verdict_13_ao22``, the NOR ``remap83453`` and the OR4
+``_157074_`` to ``u_verdict.nak_pending[13]``. The ECO stage's own timing put the worst touched path
+at +38.9 ps, 15.5 ps below sign-off's figure. Hold stays +4.7 ps,
 release 1.2's figure. Its equiv, rtl and gatesim checks passed, the rtl check with 166 points on random
 cycles (209 in SO12), and the mutants of the patched RTL left the same four survivors as release 1.2,
 none of them in the lines that CR1 changes.
@@ -184,6 +187,37 @@ start check and patch rule on planted faults, the spare report (17 spares used, 
 hold-cell share (1.66%) and the offset record, whose 120 numbers equal release 1.2's. Its two sign-off
 commands stopped at once, since ``--release`` may not be given with ``--record``, so R15 holds no
 sign-off.
+
+The release runs
+----------------
+
+R17 is ``make signoff THREADS=4 SIGNOFF='signoff run signoff/frx.toml -j 8 --release'`` in a fresh
+clone of commit 5256271, which holds frx-cr1's record, with an empty ``HOME`` and the environment
+cleared to the tool paths. It ran alone on the machine for 3 h 54 min, with at most 27,193 MiB in
+use (sampled every 30 s).
+Release 1.2's final DEF came out with digest ``fae54565...`` and the ECO's with ``42e79d7d...``, as in
+E1 and R15, and every committed view of both levels was rebuilt. The project's checks of the ECO
+gave E1's figures again: the equivalence of the patched netlist (EQUIVALENT, its planted fault
+NOT-EQUIVALENT), the arrival and touched-path comparison (largest change +0.221 ps, nak_reg[0] hold
++24.64 ps func and +48.91 ps shift at FF), the start check, patch rule and wire comparison on their
+planted faults, the spare report (17 used, 41 groups full), the hold-cell share (1.66%) and the offset
+record (0 of 120 numbers moved). Make then ran the two sign-offs one after the other::
+
+    PASS  rebuilt      7 of 7 items passed, 8 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS frx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt      7 of 7 items passed, 11 s
+    PASS  frozen       10 of 10 items passed, 787 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS frx-cr1: 31 passed; not applicable: antenna, levels, faults
+
+SO14, the frx run, took 1 h 48 min and SO15, the frx-cr1 run, 1 h 33 min. Their figures equal SO12's
+and SO13's: SO15's frozen figures are 0 cells added, removed, resized and moved with 43 nets
+rerouted, setup +54.4 ps at SS and hold +4.7 ps (shift, FF) and +9.9 ps (func, FF). Release 1.2.1 is
+commit 5256271.
 
 Picture
 -------
