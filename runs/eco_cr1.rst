@@ -219,6 +219,67 @@ and SO13's: SO15's frozen figures are 0 cells added, removed, resized and moved 
 rerouted, setup +54.4 ps at SS and hold +4.7 ps (shift, FF) and +9.9 ps (func, FF). Release 1.2.1 is
 commit 5256271.
 
+The flow's setup against sign-off's
+-----------------------------------
+
+R17's ``make cr1-timing``, which gave E1's figures again, reads +38.88 ps on the timer compare from
+``u_verdict.timer[1]`` through ``spare_verdict_13_ao22``, ``remap83453`` and ``_157074_`` to
+``u_verdict.nak_pending[13]``. SO15 reads +54.4 ps on the same path (func, SS). Both read the same
+constraints, so the uncertainty (30 ps), the derates (0.95 and 1.05 on cells and wires, clock and data
+alike), the driving cell on ``core_clk`` and the propagated clocks are the same. The flow loads SS and
+FF in one session and sign-off SS alone, both with the RVT, LVT and SLVT files in that order. Sign-off's
+SEQ files are its own copies without the clock gates' conditions, and no clock gate is on this path. The
+launch and capture paths share the tree down to ``clkbuf_2_0__f__048865_``. Every clock term that
+differs lies above that point, so the reconvergence credit takes it back and the clock terms net to
+under 0.1 ps. The 15.5 ps is in the data path, 874.7 ps in the flow against 859.1 ps in SO15, and it has
+two causes.
+
+The first is the wires. The flow times the router's own extraction, handed straight to the timer, while
+sign-off extracts afresh with OpenRCX and reads its SPEF. Both use the platform's rules file and the
+same via resistances, yet the router's extraction gives 6.7% more capacitance than SO15's SPEF over all
+nets (11% on the median net) and 1.4% less resistance. On this path the output of ``u_verdict.timer[1]``
+carries 2.44 fF against 2.27 fF and that of ``_157074_`` 16.5 fF against 15.9 fF. That costs 11.4 ps.
+
+The second is how the two timers treat a gate whose inputs share a net. ``_108863_`` drives both A1 and
+B1 of the OA331 ``_108865_``. The router times such inputs as switching together, while sign-off's timer
+takes the arc of each input alone, as the Liberty tables were characterized. The flow reads that stage
+at 38.90 ps and sign-off at 34.5 ps, which costs 4.1 ps. The clock mux ``_120201_`` has two inputs on
+the clock net too and reads 3 ps later in the flow, but above the shared point of the tree.
+
+======================================  =========  =========  =========  =========
+Term (ps)                               T4a        T4b        T4c        SO15
+======================================  =========  =========  =========  =========
+Wires                                   router     router     SO15       SO15
+Inputs on one net                       together   alone      alone      alone
+Launch clock at ``timer[1]``            334.55     331.40     332.06     333.2
+``_108865_`` stage                      38.90      34.92      34.56      34.5
+Rest of the data path                   835.84     835.69     824.56     824.6
+Capture clock at ``nak_pending[13]``    282.69     283.28     283.92     283.2
+Uncertainty                             -30.00     -30.00     -30.00     -30.0
+Reconvergence credit                    +26.29     +22.56     +22.55     +24.4
+Library setup time                      -30.82     -30.82     -30.90     -30.9
+Slack                                   +38.88     +43.01     +54.39     +54.4
+======================================  =========  =========  =========  =========
+
+The trials ran by hand on R17's ECO database and are not part of make. T4 is the session of
+``scripts/eco_timing.tcl`` (SS and FF loaded, the router's extraction) with the path printed in full. It
+read +38.88 ps as R17 did (T4a), +43.01 ps with the router told to time each input alone (T4b), +54.39
+ps with SO15's SS SPEF read over the extraction (T4c) and +50.29 ps with that SPEF and inputs switching
+together again. T5 is OpenROAD, sign-off's timer, in a session of its own with sign-off's SS libraries,
+its layout database of the ECO and SO15's SPEF. It read +54.43 ps, every stage equal to SO15's report at
+its resolution of 0.1 ps. T6 is the router with SS alone, in sign-off's order, and it read T4's +38.88
+ps and +50.29 ps, so the FF corner in the flow's session changes nothing here. T7 wrote the router's
+extraction out as SPEF for the comparison with SO15's, and extracted again with sign-off's via
+resistances, which left T4b's +43.01 ps as it was.
+
+The split into 11.4 ps of wires and 4.1 ps of gates is confirmed by T4 to T6 in either order, and the
+0.05 ps left between T4c and T5 is spread thinly over the stages of the two timers. That the
+constraints, derates and libraries agree rests on reading both sessions' scripts and reports, and T4c
+agrees with it. Why the router's extraction finds more capacitance than OpenRCX with the same rules was
+not traced. Both causes belong to the router's extraction and timer, which every routed timing of the
+flow uses, so the flow's own setup figures for frx-south will read pessimistic against sign-off in the
+same way, most on paths with long wires or a gate with two inputs on one net.
+
 Picture
 -------
 
@@ -228,8 +289,9 @@ the middle, with the patch nets' wires alone over the cells and the power straps
 What was not checked
 --------------------
 
-The trials X1 to X4 ran on an earlier build of the same start and are not rebuilt by make. The
-equivalence checker's own comparison of the routed netlist with the RTL is inconclusive, since the
-clock stage clones clock gates, so the layout's equivalence rests on sign-off's equiv check (layout
-against the patched netlist), its rtl check and the project's check of the patched netlist against
-the patched RTL.
+The trials X1 to X4 ran on an earlier build of the same start and are not rebuilt by make. The trials
+T4 to T7 compared setup on one path in mode func at SS, and hold and the shift mode were not compared
+between the flow and sign-off. The equivalence checker's own comparison of the routed netlist with the
+RTL is inconclusive, since the clock stage clones clock gates, so the layout's equivalence rests on
+sign-off's equiv check (layout against the patched netlist), its rtl check and the project's check of
+the patched netlist against the patched RTL.
