@@ -22,7 +22,7 @@ DESIGN_FILES := $(wildcard rtl/*.sv)
 endif
 RTL_FILES := $(filter-out rtl/ram_models/%,$(DESIGN_FILES))
 
-.PHONY: ff-arcs eco eq-cr1-fault cr1-netlist cr1-image cr1-timing cr1-faults cr1-views cr1-synth eq-cr1 all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
+.PHONY: global-route ff-arcs eco eq-cr1-fault cr1-netlist cr1-image cr1-timing cr1-faults cr1-views cr1-synth eq-cr1 all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
   check-floorplan check-spares image route clocks scan-shift xprop unit ci signoff views hold-share cell-breakdown path-classes clean FORCE
 all: synth
 
@@ -103,7 +103,13 @@ FLOW_STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_1_place_i
   4_2_scan_stitch:scan_stitch 4_3_place:place 5_1_cts:cts 5_2_grt:global_route 5_3_shift_hold:shift_hold \
   5_4_route:route 5_5_eco:eco 5_6_eco_shift:eco_shift 6_final:final
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/config.mk flow/clock_tools.tcl flow/scan_order.tcl flow/spare_cells.tcl flow/merge_gds.py $(FUNC_SDC) \
-  $(SHIFT_SDC)
+  $(SHIFT_SDC) $(LEVEL_SETTINGS)
+
+# Settings of another level than frx, which the layout scripts read ahead of config.mk
+LEVEL_SETTINGS ?=
+ifneq ($(LEVEL_SETTINGS),)
+export LEVEL_SETTINGS
+endif
 
 # $(call flow_stage,STAGE,SCRIPT,INPUT)
 define flow_stage
@@ -118,11 +124,15 @@ $(FLOW_DIR)/$1.odb: $(FLOW_DIR)/$1.sha
 $(FLOW_DIR)/$1.def: $(FLOW_DIR)/$1.odb ;
 endef
 
-flow_input = $(SYNTH_NETLIST)
+FLOW_NETLIST_IN ?= $(SYNTH_NETLIST)
+flow_input = $(FLOW_NETLIST_IN)
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(flow_input))) \
   $(eval flow_input := $(FLOW_DIR)/$(word 1,$(subst :, ,$(stage))).odb))
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+# Clock tree and global route alone, to judge a floorplan before detailed routing
+global-route: $(FLOW_DIR)/5_2_grt.odb
 
 # Clock tree, routing, ECO, fill and the final views
 route: $(FLOW_DIR)/6_final.odb
@@ -144,20 +154,6 @@ $(FLOW_DIR)/4_3_place.v: $(FLOW_DIR)/4_3_place.odb
 	@$(call netlist_from_db,$<,$@)
 
 place: $(FLOW_DIR)/reports/placed_summary.txt $(FLOW_DIR)/reports/placed_congestion.rpt
-
-# Pictures of the placed and the routed design for runs/, outside CI; the placed one marks the clock
-# entry and the lane slices at the ends of the west edge
-IMAGE_DIR := $(BUILD)/images
-
-image: $(FLOW_DIR)/4_3_place.def $(FLOW_DIR)/6_final.def
-	@mkdir -p $(IMAGE_DIR)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/4_3_place.def IMAGE_PNG=$(IMAGE_DIR)/placed.png \
-	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(IMAGE_DIR)/placed.log 2>&1
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_PNG=$(IMAGE_DIR)/routed.png \
-	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(IMAGE_DIR)/routed.log 2>&1
-	convert $(IMAGE_DIR)/placed.png -resize 50% -font DejaVu-Sans -fill yellow -pointsize 13 \
-	  -annotate +24+316 '< clock entry' -annotate +26+40 'lane 15' -annotate +26+596 'lane 0' -colors 64 runs/frx_placed.png
-	convert $(IMAGE_DIR)/routed.png -resize 50% -colors 64 runs/frx_routed.png
 
 # Equivalence of the flow's last netlist with the RTL; scan outputs are compared in no mode, scan_en is held low
 FLOW_NETLIST ?= $(FLOW_DIR)/4_3_place.v
@@ -199,9 +195,11 @@ bench-mutants:
 	@echo "==> bench, coverage and mutants"
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
+EARLY_DIR ?= $(BUILD)/signoff-early
+
 early: $(PLACED_DEF)
 	@echo "==> early sign-off on $(PLACED_DEF)"
-	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
 check-floorplan: $(PLACED_DEF)
 	@echo "==> floorplan and scan check"
@@ -226,13 +224,15 @@ check-spares: $(PLACED_DEF)
 # command does not measure; every step runs, and any failure fails the target
 OWN_DIR := $(BUILD)/own
 
-$(BUILD)/scan/frx_routed.v: $(FLOW_DIR)/6_final.odb
+SCAN_DIR ?= $(BUILD)/scan
+
+$(SCAN_DIR)/frx_routed.v: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(@D)
 	@$(call netlist_from_db,$<,$@)
 
 # frx is signed off beside the project's own scripts and the ECO, and frx-cr1 after it, since two
 # sign-offs at once came within 3 GB of the machine's 47 GB
-signoff: $(FLOW_DIR)/6_final.odb $(BUILD)/scan/frx_routed.v
+signoff: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
 	echo "==> hand-off views, which sign-off compares with the committed ones"; \
@@ -252,7 +252,7 @@ signoff: $(FLOW_DIR)/6_final.odb $(BUILD)/scan/frx_routed.v
 	{ PATH_CLASS_TABLE=$(OWN_DIR)/path_classes.rst \
 	  $(call measure,scripts/path_classes.tcl,$(OWN_DIR)/path_classes.log); } || status=1; \
 	echo "==> scan shift test on the routed netlist"; \
-	$(SIM_ENV) python3 scripts/scan_shift.py $(BUILD)/scan/frx_routed.v --build $(BUILD)/scan/routed || status=1; \
+	$(SIM_ENV) python3 scripts/scan_shift.py $(SCAN_DIR)/frx_routed.v --build $(SCAN_DIR)/routed || status=1; \
 	echo "==> reset X-propagation test"; \
 	$(SIM_ENV) scripts/xprop.sh || status=1; \
 	echo "==> release 1.2.1: ECO CR1 on the final database, patched sources and their synthesis"; \
@@ -289,9 +289,9 @@ clocks: $(FLOW_DIR)/6_final.odb
 	fi; grep -h 'clock targets missed' $(OWN_DIR)/clock_tree_planted.log
 
 # Scan shift test on the placed netlist, and on a chain table with a planted fault
-SCAN_NETLIST ?= $(BUILD)/scan/frx_placed.v
+SCAN_NETLIST ?= $(SCAN_DIR)/frx_placed.v
 
-$(BUILD)/scan/frx_placed.v: $(FLOW_DIR)/4_3_place.odb
+$(SCAN_DIR)/frx_placed.v: $(FLOW_DIR)/4_3_place.odb
 	@mkdir -p $(@D)
 	@$(call netlist_from_db,$<,$@)
 
@@ -474,6 +474,41 @@ cr1-faults: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/6_final.def
 	  echo "the spare report passed a planted fault"; exit 1; fi
 	@grep -h -m 3 'does not show' $(ECO_DIR)/planted/spares.log
 
+# Picture of each level's final layout for runs/, outside CI. The labels are convert options placed in
+# pixels of the halved picture, so each outline has its own. IMAGE_FROM_DEF and IMAGE_OUT give another DEF
+# and file to one level's target.
+IMAGE_DIR := $(BUILD)/images
+IMAGE_LEVELS := frx frx-cr1
+
+IMAGE_DEF_frx = $(FLOW_DIR)/6_final.def
+IMAGE_OUT_frx = runs/frx_layout.png
+IMAGE_LABELS_frx = -annotate +24+316 '< clock entry' -annotate +26+40 'lane 15' -annotate +26+596 'lane 0'
+
+IMAGE_DEF_frx-cr1 = $(ECO_DIR)/6_final.def
+IMAGE_OUT_frx-cr1 = runs/frx_cr1_layout.png
+IMAGE_LABELS_frx-cr1 = $(IMAGE_LABELS_frx)
+
+# $(call image_rule,LEVEL)
+define image_rule
+.PHONY: image-$1
+image-$1: $(or $(IMAGE_FROM_DEF),$(IMAGE_DEF_$1))
+	@mkdir -p $(IMAGE_DIR)
+	@echo "==> picture of $1 from $$< in $(or $(IMAGE_OUT),$(IMAGE_OUT_$1))"
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$$< IMAGE_PNG=$(IMAGE_DIR)/$1.png \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl > $(IMAGE_DIR)/$1.log 2>&1
+	convert $(IMAGE_DIR)/$1.png -resize 50% -font DejaVu-Sans -fill yellow -pointsize 13 $(IMAGE_LABELS_$1) \
+	  -colors 64 $(or $(IMAGE_OUT),$(IMAGE_OUT_$1))
+endef
+$(foreach level,$(IMAGE_LEVELS),$(eval $(call image_rule,$(level))))
+
+# Every level from its own DEF. Given here, IMAGE_FROM_DEF or IMAGE_OUT would serve all levels, so make stops.
+ifneq ($(filter image,$(MAKECMDGOALS)),)
+ifneq ($(IMAGE_FROM_DEF)$(IMAGE_OUT),)
+$(error IMAGE_FROM_DEF and IMAGE_OUT are for one level's target, such as image-frx)
+endif
+endif
+image: $(addprefix image-,$(IMAGE_LEVELS))
+
 # Picture of the patch region for runs/: the patch nets' wires alone over the cells
 cr1-image: $(ECO_DIR)/6_final.def
 	@mkdir -p $(IMAGE_DIR)
@@ -585,6 +620,17 @@ path-classes: $(MEASURED_FLOW)/6_final.odb
 	@echo "==> path classes of $(MEASURED_FLOW) at SS and FF"
 	@$(MEASURE_ENV) PATH_CLASS_TABLE=$(OWN_DIR)/path_classes.rst \
 	  $(call measure,scripts/path_classes.tcl,$(OWN_DIR)/path_classes.log)
+
+# Derivative frx-south: the patched sources synthesized afresh (cr1-synth), laid out on their own outline
+# with the PHY on the south edge. Any target of this file runs for it as south-TARGET, in build/south.
+SOUTH_DIR := $(BUILD)/south
+SOUTH_MAKE = $(MAKE) --no-print-directory CONFIG=signoff/frx_south.toml LEVEL_SETTINGS=flow/south.mk \
+  FLOW_NETLIST_IN=$(CR1_SYNTH_DIR)/$(TOP).v FLOW_DIR=$(SOUTH_DIR)/flow OWN_DIR=$(SOUTH_DIR)/own \
+  SCAN_DIR=$(SOUTH_DIR)/scan EARLY_DIR=$(SOUTH_DIR)/signoff-early VIEWS_DIR=$(SOUTH_DIR)/views \
+  VIEWS_FROM=$(SOUTH_DIR)/flow IMAGE_DIR=$(SOUTH_DIR)/images
+
+south-%: FORCE
+	@$(SOUTH_MAKE) $*
 
 # Protocol models, outside CI
 model:

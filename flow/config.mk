@@ -17,6 +17,7 @@ export CORE_ASPECT_RATIO ?= 1.3
 # Core frozen with the RTL at 47% of the netlist of that time; a smaller netlist keeps the outline and pins
 export CORE_SIZE ?= 219.024 285.120
 export CORE_MARGIN ?= 2.16
+export LANE_EDGE ?= west
 export WEST_BAND_WIDTH ?= 24
 export DESKEW_CHANNEL_WIDTH ?= 10
 export HOLD_CHANNEL_WIDTH ?= 20
@@ -28,6 +29,7 @@ export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_R
 export TAPCELL_DISTANCE ?= 25
 export IO_PLACER_H ?= M4
 export IO_PLACER_V ?= M5
+export PIN_STRAP_TRACKS ?=
 export CLOCK_ENTRY_EDGE ?= west
 export CLOCK_ENTRY_SPAN ?= 0.485 0.515
 export ENTRY_BUF_CELL ?= BUFx4f_ASAP7_75t_L
@@ -37,6 +39,7 @@ export PDN_PIN_LAYER ?= M9
 
 # Scan
 export SCAN_CHAINS ?= 16
+export SCAN_PORT_EDGE ?= south
 export SYNC_FIRST_STAGE ?= _sync.stage[0]
 
 # Placement

@@ -36,15 +36,21 @@ foreach inst [$block getInsts] {
 }
 puts [format "netlist: standard cells %.1f um2, %d macros %.1f um2" $cell_area [llength $macros] $macro_area]
 
-# Size the core for the starting utilization, taller than wide, or take the outline frozen with the RTL.
+# Size the core for the starting utilization and aspect, or take the outline frozen with the RTL.
 # Widths snap to 0.432 um (site and M5 pitch), heights to 2.16 um (row and M4 pitch),
 # so that macro pins on M4 land on tracks and macro edges on row boundaries.
 set x_step 0.432
 set y_step 2.16
 set aspect $::env(CORE_ASPECT_RATIO)
 set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [snap [expr {sqrt($core_target / $aspect)}] $x_step up]
-set core_height [snap [expr {$core_width * $aspect}] $y_step up]
+if {$aspect >= 1} {
+  set core_width [snap [expr {sqrt($core_target / $aspect)}] $x_step up]
+  set core_height [snap [expr {$core_width * $aspect}] $y_step up]
+} else {
+  # A wide core takes the whole rows that fit the aspect, then the width that gives the utilization
+  set core_height [snap [expr {sqrt($core_target * $aspect)}] $y_step down]
+  set core_width [snap [expr {$core_target / $core_height}] $x_step up]
+}
 if {$::env(CORE_SIZE) ne ""} {
   lassign $::env(CORE_SIZE) core_width core_height
 }
@@ -60,47 +66,89 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "core %.3f x %.3f um, %.1f um2, starting utilization %.1f%%" $core_width $core_height \
   [expr {$core_width * $core_height}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# Lane slices are horizontal bands, lane 0 at the south
-set slice [expr {$core_height / 16.0}]
+set lane_edge $::env(LANE_EDGE)
+if {$lane_edge eq "west"} {
+  # Lane slices are horizontal bands, lane 0 at the south
+  set slice [expr {$core_height / 16.0}]
 
-# Deskew RAMs: two columns in the west band, lane 2p in the west column and 2p+1 in the east one, both
-# beside their pair of slices and mirrored so that the pins face east into the channel behind each column.
-set deskew_x(0) [snap [expr {$core_lx + $::env(WEST_BAND_WIDTH)}] $x_step]
-foreach inst $macros {
-  set master [$inst getMaster]
-  if {[$master getName] ne "fakeregfile_64x64"} {
-    continue
+  # Deskew RAMs: two columns in the west band, lane 2p in the west column and 2p+1 in the east one, both
+  # beside their pair of slices and mirrored so that the pins face east into the channel behind each column.
+  set deskew_x(0) [snap [expr {$core_lx + $::env(WEST_BAND_WIDTH)}] $x_step]
+  foreach inst $macros {
+    set master [$inst getMaster]
+    if {[$master getName] ne "fakeregfile_64x64"} {
+      continue
+    }
+    if {![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+      error "deskew RAM [$inst getName] names no lane"
+    }
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set deskew_x(1) [snap [expr {$deskew_x(0) + $width + $::env(DESKEW_CHANNEL_WIDTH)}] $x_step]
+    set pair [expr {$lane / 2}]
+    set y [snap [expr {$core_ly + $pair * 2 * $slice + (2 * $slice - $height) / 2}] $y_step]
+    place_macro -macro_name [$inst getName] -location [list $deskew_x([expr {$lane % 2}]) $y] -orientation MY -exact
   }
-  if {![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
-    error "deskew RAM [$inst getName] names no lane"
-  }
-  set width [expr {double([$master getWidth]) / $dbu}]
-  set height [expr {double([$master getHeight]) / $dbu}]
-  set deskew_x(1) [snap [expr {$deskew_x(0) + $width + $::env(DESKEW_CHANNEL_WIDTH)}] $x_step]
-  set pair [expr {$lane / 2}]
-  set y [snap [expr {$core_ly + $pair * 2 * $slice + (2 * $slice - $height) / 2}] $y_step]
-  place_macro -macro_name [$inst getName] -location [list $deskew_x([expr {$lane % 2}]) $y] -orientation MY -exact
-}
 
-# Hold-buffer RAMs: even bank in the west column with its pins east, odd bank in the east column with
-# its pins west, both facing one channel. Group G sits beside lane slices 4G to 4G+3.
-foreach inst $macros {
-  set master [$inst getMaster]
-  if {[$master getName] ne "fakeram7_64x256"} {
-    continue
+  # Hold-buffer RAMs: even bank in the west column with its pins east, odd bank in the east column with
+  # its pins west, both facing one channel. Group G sits beside lane slices 4G to 4G+3.
+  foreach inst $macros {
+    set master [$inst getMaster]
+    if {[$master getName] ne "fakeram7_64x256"} {
+      continue
+    }
+    if {![regexp {g_bank\\?\[(\d)\\?\].*g_group\\?\[(\d)\\?\]} [$inst getName] -> bank group]} {
+      error "hold RAM [$inst getName] names no bank and group"
+    }
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set odd_x [snap [expr {$core_ux - $::env(OUTPUT_STRIP_WIDTH) - $width}] $x_step down]
+    set even_x [snap [expr {$odd_x - $::env(HOLD_CHANNEL_WIDTH) - $width}] $x_step down]
+    set y [snap [expr {$core_ly + $group * 4 * $slice + (4 * $slice - $height) / 2}] $y_step]
+    if {$bank == 0} {
+      place_macro -macro_name [$inst getName] -location [list $even_x $y] -orientation MY -exact
+    } else {
+      place_macro -macro_name [$inst getName] -location [list $odd_x $y] -orientation R0 -exact
+    }
   }
-  if {![regexp {g_bank\\?\[(\d)\\?\].*g_group\\?\[(\d)\\?\]} [$inst getName] -> bank group]} {
-    error "hold RAM [$inst getName] names no bank and group"
+} else {
+  # Lane slices are vertical bands, lane 0 at the west
+  set slice [expr {$core_width / 16.0}]
+
+  # Deskew RAMs: one in each lane slice in a row above the south band, mirrored so that the pins face
+  # east into the channel inside the slice
+  set deskew_y [snap [expr {$core_ly + $::env(SOUTH_BAND_HEIGHT) + $::env(MACRO_ROWS_HALO_Y)}] $y_step]
+  foreach inst $macros {
+    set master [$inst getMaster]
+    if {[$master getName] ne "fakeregfile_64x64"} {
+      continue
+    }
+    if {![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+      error "deskew RAM [$inst getName] names no lane"
+    }
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set x [snap [expr {$core_lx + $lane * $slice + ($slice - $width - $::env(DESKEW_CHANNEL_WIDTH)) / 2}] $x_step]
+    place_macro -macro_name [$inst getName] -location [list $x $deskew_y] -orientation MY -exact
   }
-  set width [expr {double([$master getWidth]) / $dbu}]
-  set height [expr {double([$master getHeight]) / $dbu}]
-  set odd_x [snap [expr {$core_ux - $::env(OUTPUT_STRIP_WIDTH) - $width}] $x_step down]
-  set even_x [snap [expr {$odd_x - $::env(HOLD_CHANNEL_WIDTH) - $width}] $x_step down]
-  set y [snap [expr {$core_ly + $group * 4 * $slice + (4 * $slice - $height) / 2}] $y_step]
-  if {$bank == 0} {
-    place_macro -macro_name [$inst getName] -location [list $even_x $y] -orientation MY -exact
-  } else {
-    place_macro -macro_name [$inst getName] -location [list $odd_x $y] -orientation R0 -exact
+
+  # Hold-buffer RAMs: group G in the column of lane slices 4G to 4G+3, the even bank below the odd one,
+  # both mirrored so that their pins face east into one channel. The stack stands under the output strip.
+  foreach inst $macros {
+    set master [$inst getMaster]
+    if {[$master getName] ne "fakeram7_64x256"} {
+      continue
+    }
+    if {![regexp {g_bank\\?\[(\d)\\?\].*g_group\\?\[(\d)\\?\]} [$inst getName] -> bank group]} {
+      error "hold RAM [$inst getName] names no bank and group"
+    }
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set odd_y [snap [expr {$core_uy - $::env(OUTPUT_STRIP_WIDTH) - $::env(MACRO_ROWS_HALO_Y) - $height}] $y_step down]
+    set even_y [expr {$odd_y - [snap $height $y_step up]}]
+    set column [expr {4 * $slice}]
+    set x [snap [expr {$core_lx + $group * $column + ($column - $width - $::env(HOLD_CHANNEL_WIDTH)) / 2}] $x_step]
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$bank == 0 ? $even_y : $odd_y}]] \
+      -orientation MY -exact
   }
 }
 
@@ -200,9 +248,34 @@ foreach master_name $macro_masters {
   }
 }
 
+# Tracks of a vertical pin layer that keep clear of its power straps, in microns. Each strap group
+# starts at a given offset from the core's west edge and repeats at the strap pitch; a track must keep
+# one pitch from it.
+proc clear_tracks {layer_name} {
+  global block dbu core_lx core_ux
+  lassign $::env(PIN_STRAP_TRACKS) offset span pitch
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set clearance [expr {double([$layer getPitch]) / $dbu}]
+  set tracks {}
+  foreach track [[$block findTrackGrid $layer] getGridX] {
+    set x [expr {double($track) / $dbu}]
+    if {$x < $core_lx || $x > $core_ux} {
+      continue
+    }
+    set phase [expr {fmod($x - $core_lx - $offset, $pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $pitch}]
+    }
+    if {$phase > $span + $clearance && $phase < $pitch - $clearance} {
+      lappend tracks $x
+    }
+  }
+  return $tracks
+}
+
 # Pins: spread an ordered list of ports along one edge, between two fractions of its length
 proc place_edge {ports edge from to} {
-  global core_lx core_ly core_ux core_uy margin
+  global core_lx core_ly core_ux core_uy margin free_tracks
   set count [llength $ports]
   if {$edge eq "west" || $edge eq "east"} {
     set low [expr {$core_ly + $from * ($core_uy - $core_ly)}]
@@ -219,6 +292,22 @@ proc place_edge {ports edge from to} {
   set i 0
   foreach port $ports {
     set along [expr {$low + ($i + 0.5) * $pitch}]
+
+    # Take the nearest free track clear of the straps where the level asks for it
+    if {$::env(PIN_STRAP_TRACKS) ne "" && $edge in {south north}} {
+      if {![dict exists $free_tracks $edge]} {
+        dict set free_tracks $edge [clear_tracks $layer]
+      }
+      set tracks [dict get $free_tracks $edge]
+      set best 0
+      for {set k 1} {$k < [llength $tracks]} {incr k} {
+        if {abs([lindex $tracks $k] - $along) < abs([lindex $tracks $best] - $along)} {
+          set best $k
+        }
+      }
+      set along [lindex $tracks $best]
+      dict set free_tracks $edge [lreplace $tracks $best $best]
+    }
     switch $edge {
       west  { set location [list 0 $along] }
       east  { set location [list $die_ux $along] }
@@ -229,9 +318,16 @@ proc place_edge {ports edge from to} {
     incr i
   }
 }
+set free_tracks {}
 
 # Pins snap to the nearest free track
 suppress_message PPL 70
+
+# Edges of the lanes, the ARB/MUX and NAK ports, APB and scan
+switch $lane_edge {
+  west  { lassign {west east north south} pipe_edge arb_edge apb_edge scan_edge }
+  south { lassign {south north west east} pipe_edge arb_edge apb_edge scan_edge }
+}
 
 # Clock entry: the clocks, test_mode and the raw resets side by side, on wider spacing than the data pins,
 # so that the three test muxes stand together beside scan_clk and test_mode
@@ -240,63 +336,63 @@ lassign $::env(CLOCK_ENTRY_SPAN) entry_from entry_to
 set entry_ports {apb_rst_n core_rst_n rx_rst_n test_mode rx_pclk core_clk scan_clk apb_clk}
 place_edge $entry_ports $entry_edge $entry_from $entry_to
 
-# West: PIPE lanes in order from the south, each lane's data with its valid, around the entry there
-set west_low {}
-set west_high {}
+# PIPE lanes in order from lane 0, each lane's data with its valid, around the entry there
+set pipe_low {}
+set pipe_high {}
 for {set lane 0} {$lane < 16} {incr lane} {
   for {set bit 0} {$bit < 64} {incr bit} {
-    lappend west_[expr {$lane < 8 ? "low" : "high"}] "pipe_rx_data\[[expr {64 * $lane + $bit}]\]"
+    lappend pipe_[expr {$lane < 8 ? "low" : "high"}] "pipe_rx_data\[[expr {64 * $lane + $bit}]\]"
   }
-  lappend west_[expr {$lane < 8 ? "low" : "high"}] "pipe_rx_valid\[$lane\]"
+  lappend pipe_[expr {$lane < 8 ? "low" : "high"}] "pipe_rx_valid\[$lane\]"
 }
-if {$entry_edge eq "west"} {
-  place_edge $west_low west 0.0 $entry_from
-  place_edge $west_high west $entry_to 1.0
+if {$entry_edge eq $pipe_edge} {
+  place_edge $pipe_low $pipe_edge 0.0 $entry_from
+  place_edge $pipe_high $pipe_edge $entry_to 1.0
 } else {
-  place_edge [concat $west_low $west_high] west 0.0 1.0
+  place_edge [concat $pipe_low $pipe_high] $pipe_edge 0.0 1.0
 }
 
-# East: half-flit byte 16k+L beside lane slice L, control and NAK between lanes 7 and 8
-set east {}
+# ARB/MUX: half-flit byte 16k+L beside lane slice L, control and NAK between lanes 7 and 8
+set arb {}
 for {set lane 0} {$lane < 16} {incr lane} {
   if {$lane == 8} {
-    lappend east arb_valid arb_half arb_kill
+    lappend arb arb_valid arb_half arb_kill
     for {set bit 0} {$bit < 10} {incr bit} {
-      lappend east "arb_seq\[$bit\]"
+      lappend arb "arb_seq\[$bit\]"
     }
-    lappend east nak_valid nak_selective
+    lappend arb nak_valid nak_selective
     for {set bit 0} {$bit < 10} {incr bit} {
-      lappend east "nak_seq\[$bit\]"
+      lappend arb "nak_seq\[$bit\]"
     }
   }
   for {set k 0} {$k < 8} {incr k} {
     set byte [expr {16 * $k + $lane}]
     for {set bit 0} {$bit < 8} {incr bit} {
-      lappend east "arb_data\[[expr {8 * $byte + $bit}]\]"
+      lappend arb "arb_data\[[expr {8 * $byte + $bit}]\]"
     }
   }
 }
-place_edge $east east 0.0 1.0
+place_edge $arb $arb_edge 0.0 1.0
 
-# North: APB west of the middle
-set north {apb_psel apb_penable apb_pwrite}
+# APB off the middle of its edge
+set apb {apb_psel apb_penable apb_pwrite}
 foreach {bus width} {apb_paddr 12 apb_pwdata 32 apb_prdata 32} {
   for {set bit 0} {$bit < $width} {incr bit} {
-    lappend north "$bus\[$bit\]"
+    lappend apb "$bus\[$bit\]"
   }
 }
-lappend north apb_pready apb_pslverr
-place_edge $north north 0.25 0.48
+lappend apb apb_pready apb_pslverr
+place_edge $apb $apb_edge 0.25 0.48
 
-# South: scan chain ends in chain order from the west, scan_en in the middle
-set south {}
+# Scan chain ends in chain order, scan_en in the middle
+set scan {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   if {$chain == $::env(SCAN_CHAINS) / 2} {
-    lappend south scan_en
+    lappend scan scan_en
   }
-  lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+  lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_edge $south south 0.05 0.95
+place_edge $scan $scan_edge 0.05 0.95
 
 # Cells already placed near the clock entry, as boxes in database units
 set entry_box [[$block findBTerm core_clk] getBBox]

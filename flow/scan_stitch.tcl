@@ -128,11 +128,16 @@ for {set given [dict size $shares]} {$given < $chain_count} {incr given} {
   dict incr shares $longest
 }
 
-# Cut each domain into vertical strips of equal flop count, one chain each. A chain climbs the west
-# half of its strip and comes down the east half, so that both ends lie near the south edge.
+# Cut each domain into strips of equal flop count across the edge that holds the scan ports, one chain
+# each. A chain runs away from that edge along one half of its strip and comes back along the other,
+# so that both ends lie near the ports.
+switch $::env(SCAN_PORT_EDGE) {
+  south { lassign {1 2 -increasing -decreasing} across depth away back }
+  east  { lassign {2 1 -decreasing -increasing} across depth away back }
+}
 set chains {}
 dict for {domain members} $flops {
-  set members [lsort -real -index 1 $members]
+  set members [lsort -real -index $across $members]
   set strips [dict get $shares $domain]
   set count [llength $members]
   for {set strip 0} {$strip < $strips} {incr strip} {
@@ -140,21 +145,21 @@ dict for {domain members} $flops {
     set last [expr {($strip + 1) * $count / $strips - 1}]
     set part [lrange $members $first $last]
     set middle [expr {[llength $part] / 2}]
-    set up [lsort -real -index 2 [lrange $part 0 [expr {$middle - 1}]]]
-    set down [lsort -real -decreasing -index 2 [lrange $part $middle end]]
+    set up [lsort -real $away -index $depth [lrange $part 0 [expr {$middle - 1}]]]
+    set down [lsort -real $back -index $depth [lrange $part $middle end]]
     set order [lmap item [concat $up $down] {lindex $item 0}]
-    set mean_x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
-    lappend chains [list $mean_x $domain $order]
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item $across}]] / [llength $part]}]
+    lappend chains [list $mean $domain $order]
   }
 }
 
-# Number the chains from the west, as their ports stand on the south edge
+# Number the chains along the edge, as their ports stand there
 set chains [lsort -real -index 0 $chains]
 
 # Move a safe flop to the end of any chain that would end on a crossing
 set fixed {}
 foreach chain $chains {
-  lassign $chain mean_x domain order
+  lassign $chain mean domain order
   set end [expr {[llength $order] - 1}]
   set index $end
   while {$index >= 0 && [crossing_receiver [lindex $order $index]]} {
@@ -167,7 +172,7 @@ foreach chain $chains {
     set safe [lindex $order $index]
     set order [concat [lreplace $order $index $index] [list $safe]]
   }
-  lappend fixed [list $mean_x $domain $order]
+  lappend fixed [list $mean $domain $order]
 }
 set chains $fixed
 
@@ -194,7 +199,7 @@ set record [open $::env(RESULTS_DIR)/scan_chains_stitched.tsv w]
 puts $record "chain\tdomain\tposition\tinstance"
 set chain 0
 foreach item $chains {
-  lassign $item mean_x domain order
+  lassign $item mean domain order
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [$port getNet]
   if {$net eq "NULL"} {
@@ -214,7 +219,7 @@ foreach item $chains {
     incr position
   }
   [$block findBTerm "scan_out\[$chain\]"] connect $net
-  puts [format "chain %2d  %-8s %5d flops  mean x %6.1f um" $chain $domain [llength $order] $mean_x]
+  puts [format "chain %2d  %-8s %5d flops  mean place along the edge %6.1f um" $chain $domain [llength $order] $mean]
   incr chain
 }
 close $record

@@ -1,0 +1,27 @@
+# Layout settings of frx-south, ahead of config.mk
+
+# Design and inputs
+export SYNTH_NETLIST_FILES ?= build/cr1/synth/frx.v
+export RESULTS_DIR ?= build/south/flow
+export REPORTS_DIR ?= build/south/flow/reports
+export LOG_DIR ?= build/south/flow/logs
+
+# Floorplan
+export CORE_ASPECT_RATIO ?= 0.769
+export CORE_SIZE ?=
+export LANE_EDGE ?= south
+export SOUTH_BAND_HEIGHT ?= 22
+export DESKEW_CHANNEL_WIDTH ?= 9
+export HOLD_CHANNEL_WIDTH ?= 20
+export OUTPUT_STRIP_WIDTH ?= 12
+export CLOCK_ENTRY_EDGE ?= south
+
+# M5 straps of the core grid: offset from the core's west edge, width of a pair, pitch
+export PIN_STRAP_TRACKS ?= 0.3 0.312 2.7
+
+# Scan
+export SCAN_PORT_EDGE ?= east
+
+# Picture
+export IMAGE_DEF ?= build/south/flow/4_3_place.def
+export IMAGE_PNG ?= build/south/flow/frx_south_placed.png
