@@ -166,10 +166,13 @@ K2    "Applies at once" cannot hold across the APB to        minor     The zero 
 K3    Re-enabling the timer while a row waits has no stated  minor     The timer is a 16-bit up-counter compared, greater  the patched bench's write of 0 to 200 with
       outcome: the counter kept running while off.                     or equal, with the configured count less one, so a  a NAK outstanding: the repeat comes within
                                                                        write of T repeats within T cycles.                 200 cycles
-K4    A reset of one domain alone can leave the APB          minor     None needed: the APB side carries the whole         the reset sweeps ``reset_core`` and
-      register and its ``core_clk`` copy apart, so the                 configuration again after a reset of either         ``reset_rx``; the timer's state after a
-      timer is on while 0 reads back, or the reverse.                  domain, so the copy follows the register once the   single reset at NAK_TIMEOUT 0 is not
-                                                                       handshake has run.                                  checked by a test
+K4    A reset of one domain alone can leave the APB          minor     None needed: the APB side carries the whole         the patched bench's ``resets`` run: after
+      register and its ``core_clk`` copy apart, so the                 configuration again after a reset of either         a core or an rx reset alone with
+      timer is on while 0 reads back, or the reverse.                  domain, so the copy follows the register once the   NAK_TIMEOUT at 0, it still reads 0 and a
+                                                                       handshake has run.                                  NAK left unanswered is not repeated in
+                                                                                                                           8,192 cycles. After an apb reset alone it
+                                                                                                                           reads 2048, and the NAK is repeated after
+                                                                                                                           that timeout
 K5    "Only spares are reconnected" is broken by CR1 itself  minor     The ECO stage lets a pin of another cell move only  the ECO stage's own rule, seen to fail on
       (the OR gate's input, the expiry's NOR), and the                 to a net that a spare drives or to a spare's tie    a patch that moves an output; the spare
       source of the constant is not named.                             net, and the patch description names every pin      report on the ECO's DEF with the patch's

@@ -72,19 +72,22 @@ index 3602f99..c6a5d3d 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 diff --git a/tb/frx_tb.sv b/tb/frx_tb.sv
-index fb2194d..c0027a9 100644
+index fb2194d..26c0f0c 100644
 --- a/tb/frx_tb.sv
 +++ b/tb/frx_tb.sv
-@@ -17,6 +17,8 @@ module frx_tb;
+@@ -17,6 +17,11 @@ module frx_tb;
    localparam int TX_WINDOW = 384;
    // cycles from the odd half that frees row X mod 64 to the go-back NAK for X
    localparam int GOBACK_LIMIT = 8;
 +  // cycles from the end of a configuration write until the core's new value can show at the NAK port
 +  localparam int CONFIG_CYCLES = 16;
++  // NAK_TIMEOUT after an apb reset, and a silence four times as long that shows the timer off
++  localparam int NAK_RESET = 2048;
++  localparam int TIMER_OFF_CYCLES = 4 * NAK_RESET;
  
    localparam logic [11:0] A_ID = 12'h000;
    localparam logic [11:0] A_CTRL = 12'h004;
-@@ -276,6 +278,7 @@ module frx_tb;
+@@ -276,6 +281,7 @@ module frx_tb;
    nak_req_t tx_naks [$];
    real replay_delay_ns = 0.0;
    bit tx_ignore_nak [int];
@@ -92,7 +95,7 @@ index fb2194d..c0027a9 100644
  
    // unit being sent
    int unit_kind = 0;
-@@ -1062,7 +1065,7 @@ module frx_tb;
+@@ -1062,7 +1068,7 @@ module frx_tb;
        nak_seen[abs_seq] = 1;
        nak_first_cycle[abs_seq] = cycle;
      end
@@ -101,7 +104,7 @@ index fb2194d..c0027a9 100644
        tx_ignore_nak.delete(abs_seq);
        note($sformatf("NAK of seq %0d left unanswered", nak_seq));
        return;
-@@ -1495,6 +1498,7 @@ module frx_tb;
+@@ -1495,6 +1501,7 @@ module frx_tb;
    function automatic real run_limit_for(string name);
      case (name)
        "workload": return 20000.0;
@@ -109,7 +112,7 @@ index fb2194d..c0027a9 100644
        "resets": return 120000.0;
        "align": return 100000.0;
        "ppm": return 60000.0;
-@@ -2071,12 +2075,158 @@ module frx_tb;
+@@ -2071,12 +2078,158 @@ module frx_tb;
      wait_delivered(tx_new_limit, 3000, "the flits after the stale copy");
      note("unreadable stale copy in DIRECT done");
  
@@ -268,7 +271,110 @@ index fb2194d..c0027a9 100644
    task automatic wait_rx_cycle(longint target);
      while (rx_cycle < target) begin
        @(posedge rx_pclk);
-@@ -2520,7 +2670,7 @@ module frx_tb;
+@@ -2327,11 +2480,102 @@ module frx_tb;
+     send_flits(200);
+     wait_recovered(tx_new_limit, 12000, "traffic after all resets");
+     set_error_mix(0);
++
++    run_reset_timer_off();
++
+     finish_traffic(6000);
+     check_idle_status();
+     check_counters(0, 0);
+   endtask
+ 
++  // Leave a selective NAK unanswered, check that it is not repeated, then release it with a write of 200.
++  // The flit's number may have been NAKed before the core reset restarted the count, so its old NAKs
++  // are forgotten first.
++  task automatic expect_timer_off(string what);
++    int target;
++    apb_expect(A_NAK_TIMEOUT, 32'd0, $sformatf("NAK_TIMEOUT after the %s", what));
++    target = tx_next_abs + 5;
++    nak_seen.delete(target);
++    tx_force_kind[target] = ERR_UNCORR_ODD;
++    tx_ignore_nak[target] = 1;
++    send_flits(20);
++    wait_first_nak(target, 2000, $sformatf("selective NAK after the %s", what));
++    expect_no_nak(TIMER_OFF_CYCLES, $sformatf("unanswered selective NAK after the %s", what));
++    expect_repeat_on_write(target, 200, $sformatf("NAK_TIMEOUT written from 0 to 200 after the %s", what));
++    wait_delivered(tx_new_limit, 3000, $sformatf("the flit NAKed again after the %s", what));
++  endtask
++
++  // A reset of one domain alone at NAK_TIMEOUT 0: the core's copy must follow the APB register once
++  // the handshake has run
++  task automatic run_reset_timer_off();
++    int target;
++    longint first;
++
++    // core reset alone: the copy restarts at 2048 and the handshake carries 0 again
++    apb_write(A_NAK_TIMEOUT, 0);
++    wait_core_cycles(CONFIG_CYCLES);
++    note("core reset alone at NAK_TIMEOUT 0");
++    assert_core_reset();
++    #(20.0);
++    release_core_reset();
++    clear_counts();
++    send_flits(100);
++    wait_recovered(tx_new_limit, 8000, "traffic after the core reset at NAK_TIMEOUT 0");
++    expect_timer_off("core reset alone");
++
++    // rx reset alone: neither copy changes
++    apb_write(A_NAK_TIMEOUT, 0);
++    wait_core_cycles(CONFIG_CYCLES);
++    note("rx reset alone at NAK_TIMEOUT 0");
++    rx_rst_n = 1'b0;
++    #(20.0);
++    rx_rst_n = 1'b1;
++    send_flits(100);
++    wait_recovered(tx_new_limit, 8000, "traffic after the rx reset at NAK_TIMEOUT 0");
++    expect_timer_off("rx reset alone");
++
++    // apb reset alone: the register returns to 2048, and the handshake turns the timer on again
++    apb_write(A_NAK_TIMEOUT, 0);
++    wait_core_cycles(CONFIG_CYCLES);
++    note("apb reset alone at NAK_TIMEOUT 0");
++    apb_rst_n = 1'b0;
++    #(50.0);
++    @(negedge apb_clk);
++    apb_rst_n = 1'b1;
++    apb_expect(A_NAK_TIMEOUT, NAK_RESET, "NAK_TIMEOUT after the apb reset alone");
++    cfg_map = 64'hFEDC_BA98_7654_3210;
++    cfg_reverse = 0;
++    cfg_skp = 256;
++    link_follow_config(300.0);
++    send_flits(100);
++    wait_recovered(tx_new_limit, 12000, "traffic after the apb reset at NAK_TIMEOUT 0");
++    target = tx_next_abs + 5;
++    nak_seen.delete(target);
++    tx_force_kind[target] = ERR_UNCORR_ODD;
++    tx_ignore_nak[target] = 1;
++    send_flits(20);
++    wait_first_nak(target, 2000, "selective NAK after the apb reset alone");
++
++    // The flits stored behind the NAKed one restart the timer for some 30 cycles after its first NAK, so
++    // the repeat is looked for from 64 cycles before the timeout to 200 cycles after it.
++    first = nak_first_cycle[target];
++    while (nak_seen[target] < 2 && core_cycle - first < NAK_RESET + 200) begin
++      @(posedge core_clk);
++    end
++    if (nak_seen[target] < 2) begin
++      fail($sformatf("apb reset alone: flit %0d not NAKed again within %0d cycles of its first NAK", target % 1024,
++                     NAK_RESET + 200));
++    end else if (nak_second_cycle[target] - first < NAK_RESET - 64) begin
++      fail($sformatf("apb reset alone: flit %0d NAKed again %0d cycles after its first NAK, before the timeout of %0d",
++                     target % 1024, nak_second_cycle[target] - first, NAK_RESET));
++    end else begin
++      note($sformatf("apb reset alone: flit %0d NAKed again %0d cycles after its first NAK", target % 1024,
++                     nak_second_cycle[target] - first));
++    end
++    wait_delivered(tx_new_limit, 3000, "the flit NAKed again after the apb reset");
++    note("resets alone at NAK_TIMEOUT 0 done");
++  endtask
++
+   // Reset sweep: a schedule error on one lane starts a flush, and the reset under test is asserted
+   // for exactly its minimum length one cycle later in each round, across the whole handshake
+   localparam real RESET_MIN_NS = 20.0;
+@@ -2520,7 +2764,7 @@ module frx_tb;
      apb_write(A_SKP, 32'hFFFF_FFFF);
      apb_expect(A_SKP, 32'hFFF, "SKP_INTERVAL after writing all ones");
      apb_write(A_NAK_TIMEOUT, 0);

@@ -280,6 +280,27 @@ not traced. Both causes belong to the router's extraction and timer, which every
 flow uses, so the flow's own setup figures for frx-south will read pessimistic against sign-off in the
 same way, most on paths with long wires or a gate with two inputs on one net.
 
+Resets at NAK_TIMEOUT 0
+-----------------------
+
+The patched bench's ``resets`` run ends with a reset of each domain alone while NAK_TIMEOUT is 0
+(*Design review*, K4). After the core reset and after the rx reset, NAK_TIMEOUT still reads 0 and a
+selective NAK left unanswered is not repeated in 8,192 cycles, four times the reset timeout. A write of
+200 then repeats it at once, so the flit was still waiting. After the apb reset NAK_TIMEOUT reads 2048,
+and the unanswered NAK must come again between 64 cycles before and 200 cycles after that timeout,
+counted from its first NAK. The RTL behaves as the review row says, so the design is unchanged. The
+patched bench run TB1 (``make cr1-bench``, 12 min 12 s) passed it, with these lines in its log::
+
+    resets: unanswered selective NAK after the core reset alone: no NAK in 8192 cycles
+    resets: unanswered selective NAK after the rx reset alone: no NAK in 8192 cycles
+    resets: apb reset alone: flit 798 NAKed again 2076 cycles after its first NAK
+    BENCH PASS
+
+Two faults planted in a copy of the patched RTL were each run through ``resets`` with the simulator
+(runs TB2 and TB3). With the core's copy of NAK_TIMEOUT left alone by the first handshake after a core
+reset, the core case failed with one NAK in the 8,192 cycles. With the copy loaded only for values other
+than 2048, the apb case failed with no repeat. The patched bench without these cases passed both faults.
+
 Picture
 -------
 
