@@ -22,7 +22,7 @@ DESIGN_FILES := $(wildcard rtl/*.sv)
 endif
 RTL_FILES := $(filter-out rtl/ram_models/%,$(DESIGN_FILES))
 
-.PHONY: global-route ff-arcs eco eq-cr1-fault cr1-netlist cr1-image cr1-timing cr1-faults cr1-views cr1-synth eq-cr1 all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
+.PHONY: own-checks global-route ff-arcs eco eq-cr1-fault cr1-netlist cr1-image cr1-timing cr1-faults cr1-views cr1-synth eq-cr1 all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
   check-floorplan check-spares image route clocks scan-shift xprop unit ci signoff views hold-share cell-breakdown path-classes clean FORCE
 all: synth
 
@@ -181,6 +181,7 @@ PLACED_DEF ?= $(FLOW_DIR)/4_3_place.def
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
 # The ECO's level, with the same options
 SIGNOFF_CR1 = $(subst $(CONFIG),signoff/frx_cr1.toml,$(SIGNOFF))
+SIGNOFF_SOUTH = $(subst $(CONFIG),signoff/frx_south.toml,$(SIGNOFF))
 
 bench:
 	@echo "==> bench"
@@ -201,7 +202,10 @@ early: $(PLACED_DEF)
 	@echo "==> early sign-off on $(PLACED_DEF)"
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
+# frx-south's run takes its own settings ahead of config.mk and its own floorplan with planted faults. That
+# floorplan is cut down to the macros, the clock entry's cells and a few pins, so it also fails utilization.
 check-floorplan: $(PLACED_DEF)
+ifeq ($(LEVEL_SETTINGS),)
 	@echo "==> floorplan and scan check"
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF)
 	@echo "==> floorplan and scan check, planning one spare group more than the layout holds, a planted fault"
@@ -210,6 +214,13 @@ check-floorplan: $(PLACED_DEF)
 	@echo "==> floorplan check on a floorplan with planted faults"
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config tests/cases/floorplan_bad.mk \
 	  --stage floorplan --expect-fail settings,utilization,macro_orientation,macro_bands,keepouts,pin_sides,clock_entry
+else
+	@echo "==> floorplan and scan check with $(LEVEL_SETTINGS)"
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --level $(LEVEL_SETTINGS)
+	@echo "==> floorplan check on a floorplan of frx-south with planted faults"
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_south_bad.def --level flow/south.mk --stage floorplan \
+	  --expect-fail utilization,macro_orientation,macro_bands,pin_sides,pin_order,pin_tracks,clock_entry
+endif
 
 # Spare groups: place, reach from the control registers, and their ties and open outputs, then a planted
 # fault of an untied input, a loaded output and a missing kind
@@ -230,8 +241,32 @@ $(SCAN_DIR)/frx_routed.v: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(@D)
 	@$(call netlist_from_db,$<,$@)
 
-# frx is signed off beside the project's own scripts and the ECO, and frx-cr1 after it, since two
-# sign-offs at once came within 3 GB of the machine's 47 GB
+# The project's own measurements of a routed level, beside its sign-off
+OFFSET_RECORD_FILE ?= doc/clock_offsets.rst
+OFFSET_RECORD_TITLE ?= Clock offsets
+
+own-checks: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory clocks || status=1; \
+	echo "==> spare groups of the routed layout"; \
+	python3 scripts/spare_report.py --def $(FLOW_DIR)/6_final.def --report $(OWN_DIR)/spares.txt || status=1; \
+	echo "==> hold-buffer share, SLVT share and utilization"; \
+	python3 scripts/cell_shares.py --def $(FLOW_DIR)/6_final.def || status=1; \
+	echo "==> clock offset record"; \
+	{ OFFSET_RECORD=$(OFFSET_RECORD_FILE) OFFSET_RECORD_TITLE='$(OFFSET_RECORD_TITLE)' $(call measure,scripts/offset_record.tcl,$(OWN_DIR)/offset_record.log); } || status=1; \
+	echo "==> cells added by the layout"; \
+	python3 scripts/cell_breakdown.py --flow $(FLOW_DIR) --report $(OWN_DIR)/cell_breakdown.txt || status=1; \
+	echo "==> path classes at SS and FF"; \
+	{ PATH_CLASS_TABLE=$(OWN_DIR)/path_classes.rst \
+	  $(call measure,scripts/path_classes.tcl,$(OWN_DIR)/path_classes.log); } || status=1; \
+	echo "==> scan shift test on the routed netlist"; \
+	$(SIM_ENV) python3 scripts/scan_shift.py $(SCAN_DIR)/frx_routed.v --chains $(FLOW_DIR)/scan_chains.tsv \
+	  --build $(SCAN_DIR)/routed || status=1; \
+	exit $$status
+
+# frx is signed off beside the project's own scripts, the ECO and frx-south's layout, then frx-cr1 and
+# frx-south one after the other, since two sign-offs at once came within 3 GB of the machine's 47 GB
 signoff: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
@@ -239,20 +274,7 @@ signoff: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v
 	$(MAKE) --no-print-directory views || status=1; \
 	echo "==> sign-off of frx, log in $(OWN_DIR)/signoff_frx.log"; \
 	$(SIGNOFF) > $(OWN_DIR)/signoff_frx.log 2>&1 & frx=$$!; \
-	$(MAKE) --no-print-directory clocks || status=1; \
-	echo "==> spare groups of the routed layout"; \
-	python3 scripts/spare_report.py --def $(FLOW_DIR)/6_final.def --report $(OWN_DIR)/spares.txt || status=1; \
-	echo "==> hold-buffer share, SLVT share and utilization"; \
-	python3 scripts/cell_shares.py --def $(FLOW_DIR)/6_final.def || status=1; \
-	echo "==> clock offset record"; \
-	{ $(call measure,scripts/offset_record.tcl,$(OWN_DIR)/offset_record.log); } || status=1; \
-	echo "==> cells added by the layout"; \
-	python3 scripts/cell_breakdown.py --flow $(FLOW_DIR) --report $(OWN_DIR)/cell_breakdown.txt || status=1; \
-	echo "==> path classes at SS and FF"; \
-	{ PATH_CLASS_TABLE=$(OWN_DIR)/path_classes.rst \
-	  $(call measure,scripts/path_classes.tcl,$(OWN_DIR)/path_classes.log); } || status=1; \
-	echo "==> scan shift test on the routed netlist"; \
-	$(SIM_ENV) python3 scripts/scan_shift.py $(SCAN_DIR)/frx_routed.v --build $(SCAN_DIR)/routed || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "==> reset X-propagation test"; \
 	$(SIM_ENV) scripts/xprop.sh || status=1; \
 	echo "==> release 1.2.1: ECO CR1 on the final database, patched sources and their synthesis"; \
@@ -268,10 +290,15 @@ signoff: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v
 	echo "==> clock offset record of the ECO's layout"; \
 	{ OFFSET_RECORD_DB=$(ECO_DIR)/6_final.odb OFFSET_RECORD=$(OWN_DIR)/clock_offsets_cr1.rst RECORD_PREVIOUS=doc/clock_offsets.rst \
 	  $(call measure,scripts/offset_record.tcl,$(OWN_DIR)/offset_record_cr1.log); } || status=1; \
+	echo "==> release 1.3: frx-south's layout, hand-off views and own checks in $(SOUTH_DIR)"; \
+	south=ok; $(SOUTH_MAKE) route || { status=1; south=failed; }; \
+	$(SOUTH_MAKE) views own-checks || status=1; \
 	echo "==> sign-off of frx, waiting"; \
 	wait $$frx || status=1; cat $(OWN_DIR)/signoff_frx.log; \
 	if [ $$cr1 = ok ]; then echo "==> sign-off of frx-cr1"; $(SIGNOFF_CR1) || status=1; \
 	else echo "sign-off of frx-cr1: not run, the ECO failed"; status=1; fi; \
+	if [ $$south = ok ]; then echo "==> sign-off of frx-south"; $(SIGNOFF_SOUTH) || status=1; \
+	else echo "sign-off of frx-south: not run, its layout failed"; status=1; fi; \
 	exit $$status
 
 # Clock insertion delay and skew of the routed layout at SS and FF in both modes, then once with delay
@@ -624,12 +651,12 @@ path-classes: $(MEASURED_FLOW)/6_final.odb
 # Derivative frx-south: the patched sources synthesized afresh (cr1-synth), laid out on their own outline
 # with the PHY on the south edge. Any target of this file runs for it as south-TARGET, in build/south.
 SOUTH_DIR := $(BUILD)/south
-SOUTH_MAKE = $(MAKE) --no-print-directory CONFIG=signoff/frx_south.toml LEVEL_SETTINGS=flow/south.mk \
+SOUTH_MAKE = $(MAKE) --no-print-directory CONFIG=signoff/frx_south.toml SIGNOFF='$(SIGNOFF_SOUTH)' LEVEL_SETTINGS=flow/south.mk \
   FLOW_NETLIST_IN=$(CR1_SYNTH_DIR)/$(TOP).v FLOW_DIR=$(SOUTH_DIR)/flow OWN_DIR=$(SOUTH_DIR)/own \
   SCAN_DIR=$(SOUTH_DIR)/scan EARLY_DIR=$(SOUTH_DIR)/signoff-early VIEWS_DIR=$(SOUTH_DIR)/views \
-  VIEWS_FROM=$(SOUTH_DIR)/flow IMAGE_DIR=$(SOUTH_DIR)/images
+  VIEWS_FROM=$(SOUTH_DIR)/flow OFFSET_RECORD_FILE=doc/clock_offsets_south.rst OFFSET_RECORD_TITLE='Clock offsets of frx-south'
 
-south-%: FORCE
+south-%: cr1 FORCE
 	@$(SOUTH_MAKE) $*
 
 # Protocol models, outside CI
@@ -637,22 +664,27 @@ model:
 	model/run.sh
 
 # Continuous integration: bench and mutants run beside the layout steps, each on its own threads. Every step
-# runs; a layout step after a failed placement is counted as failed.
-CI_LAYOUT_STEPS := place eq-flow early check-floorplan check-spares scan-shift xprop unit
+# runs; a layout step after a failed placement of its level is counted as failed. The patched copy of the
+# sources is made first, since both the patched bench and frx-south's synthesis read it.
+CI_LAYOUT_STEPS := place eq-flow early check-floorplan check-spares scan-shift xprop unit \
+  south-place south-early south-check-floorplan
 
 ci:
 	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory cr1
 	@echo "==> ci step bench-mutants and the same for the patched copy of CR1, beside the layout, logs in $(BUILD)/ci/"
 	@$(MAKE) --no-print-directory bench-mutants > $(BUILD)/ci/bench-mutants.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory cr1-bench > $(BUILD)/ci/cr1-bench.log 2>&1 & patched=$$!; \
-	passed=0; failed=0; layout=ok; \
+	passed=0; failed=0; layout=ok; south=ok; \
 	for step in $(CI_LAYOUT_STEPS); do \
 	  echo "==> ci step $$step"; \
-	  if [ $$layout != ok ] && [ $$step != xprop ] && [ $$step != unit ]; then \
+	  case $$step in south-place) level=south ;; south-*) level=south-after ;; xprop|unit) level=none ;; *) level=frx ;; esac; \
+	  if { [ $$level = frx ] && [ $$layout != ok ]; } || { [ $$level = south-after ] && [ $$south != ok ]; }; then \
 	    echo "ci step $$step: not run, the placement failed"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else echo "ci step $$step: FAILED"; failed=$$((failed + 1)); if [ $$step = place ]; then layout=failed; fi; fi; \
+	  else echo "ci step $$step: FAILED"; failed=$$((failed + 1)); \
+	    if [ $$step = place ]; then layout=failed; fi; if [ $$step = south-place ]; then south=failed; fi; fi; \
 	done; \
 	echo "==> ci step bench-mutants, waiting"; \
 	if wait $$bench; then passed=$$((passed + 1)); else echo "ci step bench-mutants: FAILED"; failed=$$((failed + 1)); fi; \

@@ -7,8 +7,9 @@ export REPORTS_DIR ?= build/south/flow/reports
 export LOG_DIR ?= build/south/flow/logs
 
 # Floorplan
+# Core frozen at the first full build, at 47.0% of the netlist of that time and an aspect of 1.3:1
 export CORE_ASPECT_RATIO ?= 0.769
-export CORE_SIZE ?=
+export CORE_SIZE ?= 284.256 216.000
 export LANE_EDGE ?= south
 export SOUTH_BAND_HEIGHT ?= 22
 export DESKEW_CHANNEL_WIDTH ?= 9
@@ -16,8 +17,8 @@ export HOLD_CHANNEL_WIDTH ?= 20
 export OUTPUT_STRIP_WIDTH ?= 12
 export CLOCK_ENTRY_EDGE ?= south
 
-# M5 straps of the core grid: offset from the core's west edge, width of a pair, pitch
-export PIN_STRAP_TRACKS ?= 0.3 0.312 2.7
+# M5 straps of the core grid: west edge of a VDD and VSS pair from the core's west edge, its width, pitch
+export PIN_STRAP_TRACKS ?= 0.24 0.312 2.7
 
 # Scan
 export SCAN_PORT_EDGE ?= east

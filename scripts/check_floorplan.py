@@ -10,18 +10,22 @@ import sys
 import tomllib
 from collections import defaultdict
 
-# Ports by edge, as the floorplan places them
+# Ports of the clock entry, in their order along the edge
 ENTRY_PORTS = ["apb_rst_n", "core_rst_n", "rx_rst_n", "test_mode", "rx_pclk", "core_clk", "scan_clk", "apb_clk"]
-EDGES = [
-    ("|".join(f"{port}$" for port in ENTRY_PORTS), "west"),
-    (r"pipe_rx_", "west"),
-    (r"arb_|nak_", "east"),
-    (r"apb_", "north"),
-    (r"scan_", "south"),
-]
+CLOCK_PORTS = ["core_clk", "rx_pclk", "apb_clk", "scan_clk"]
 
-# Farthest a test clock mux may stand from the clock entry's pins (um)
+# Edges in counter-clockwise order; frx's APB and scan edges turn with its lane edge
+TURN = ["north", "west", "south", "east"]
+OPPOSITE = {"west": "east", "east": "west", "south": "north", "north": "south"}
+
+# Long edge over short edge of the outline
+LONG_EDGE_RATIO = 1.3
+
+# Farthest a test clock mux or port buffer may stand from the clock entry's pins (um)
 ENTRY_REACH = 10.0
+
+# Farthest a power strap may end from the core edge and still meet the pins there (um)
+STRAP_EDGE_REACH = 2.16
 
 # Placed utilization beyond which the clock tree and hold repair run short of room
 PLACED_UTILIZATION_MAX = 65.0
@@ -36,11 +40,13 @@ SPARE_NAME = re.compile(r"spare_([a-z]+)_(\d+)_([a-z0-9_]+)")
 SCAN_ENABLE_FANOUT_MAX = 64
 
 
-def read_config(path):
+def read_config(*paths):
+    # The first file that sets a name wins, as in flow/settings.tcl, so a level's file goes first
     settings = {}
     pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$")
-    with open(path) as config:
-        lines = config.read().replace("\\\n", " ").splitlines()
+    for path in paths:
+        with open(path) as config:
+            lines = config.read().replace("\\\n", " ").splitlines()
         for line in lines:
             match = pattern.match(line)
             if match and match.group(1) not in settings:
@@ -104,9 +110,29 @@ def statements(path):
         yield section, words
 
 
+def special_wire(words):
+    # Box of one special wire segment from its width and two points, or None for a via
+    if len(words) < 3 or not re.fullmatch(r"\d+", words[2]) or int(words[2]) == 0:
+        return None
+    width = float(words[2])
+    points = []
+    for index, word in enumerate(words):
+        if word == "(" and index + 2 < len(words):
+            previous = points[-1] if points else (None, None)
+            x = previous[0] if words[index + 1] == "*" else float(words[index + 1])
+            y = previous[1] if words[index + 2] == "*" else float(words[index + 2])
+            points.append((x, y))
+    if len(points) < 2:
+        return None
+    (x1, y1), (x2, y2) = points[0], points[-1]
+    if x1 == x2:
+        return (x1 - width / 2, min(y1, y2), x1 + width / 2, max(y1, y2))
+    return (min(x1, x2), y1 - width / 2, max(x1, x2), y1 + width / 2)
+
+
 def read_def(path):
     design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
-              "blockages": [], "special_layers": defaultdict(set)}
+              "blockages": [], "special_layers": defaultdict(set), "tracks": {}, "straps": defaultdict(list)}
     for section, words in statements(path):
         if section is None:
             if words[0] == "UNITS":
@@ -116,6 +142,9 @@ def read_def(path):
                 design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
             elif words[0] == "ROW":
                 design["rows"].append(words)
+            elif words[0] == "TRACKS":
+                key = (words[words.index("LAYER") + 1], words[1])
+                design["tracks"].setdefault(key, (float(words[2]), int(words[4]), float(words[6])))
         elif section == "COMPONENTS" and words[0] == "-":
             component = {"master": words[2], "status": "UNPLACED", "location": None, "orient": "N"}
             for index, word in enumerate(words):
@@ -144,9 +173,13 @@ def read_def(path):
             design["nets"][words[1].replace("\\", "")] = [(inst.replace("\\", ""), term.replace("\\", ""))
                                                           for inst, term in terms]
         elif section == "SPECIALNETS" and words[0] == "-":
-            for index, word in enumerate(words):
-                if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
-                    design["special_layers"][words[1]].add(words[index + 1])
+            starts = [index for index, word in enumerate(words)
+                      if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words)]
+            for start, end in zip(starts, starts[1:] + [len(words)]):
+                design["special_layers"][words[1]].add(words[start + 1])
+                strap = special_wire(words[start:end])
+                if strap:
+                    design["straps"][words[start + 1]].append((words[1],) + strap)
         elif section == "BLOCKAGES" and words[0] == "-" and words[1] == "PLACEMENT":
             numbers = [float(word) for word in words if re.fullmatch(r"-?\d+(\.\d+)?", word)]
             design["blockages"].append({"soft": "+ SOFT" in " ".join(words) or "SOFT" in words,
@@ -203,6 +236,49 @@ class Checker:
         self.macros = {name: component for name, component in design["components"].items()
                        if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")}
 
+        # Edges of the level: the lanes' edge and the clock entry's as set, the rest turned with the lanes
+        self.lane_edge = settings.get("LANE_EDGE", "west")
+        if self.lane_edge not in ("west", "south"):
+            raise SystemExit(f"FAIL: LANE_EDGE {self.lane_edge} is neither west nor south")
+        turn = TURN.index(self.lane_edge) - TURN.index("west")
+        self.edges = {"pipe": self.lane_edge, "arb": OPPOSITE[self.lane_edge],
+                      "apb": TURN[(TURN.index("north") + turn) % 4],
+                      "scan": settings.get("SCAN_PORT_EDGE", TURN[(TURN.index("south") + turn) % 4]),
+                      "entry": settings.get("CLOCK_ENTRY_EDGE", "west")}
+        self.planned_scan_edge = TURN[(TURN.index("south") + turn) % 4]
+        self.pin_edges = [
+            ("|".join(f"{port}$" for port in ENTRY_PORTS), self.edges["entry"]),
+            (r"pipe_rx_", self.edges["pipe"]),
+            (r"arb_|nak_", self.edges["arb"]),
+            (r"apb_", self.edges["apb"]),
+            (r"scan_", self.edges["scan"]),
+        ]
+
+    def along(self, edge, point):
+        # Distance along an edge from its west or south end, as the floorplan spreads the pins
+        return point[1] - self.core[1] if edge in ("west", "east") else point[0] - self.core[0]
+
+    def edge_length(self, edge):
+        core = self.core
+        return core[3] - core[1] if edge in ("west", "east") else core[2] - core[0]
+
+    def depth(self, edge, inst):
+        x, y = (value / self.units for value in self.design["components"][inst]["location"])
+        core = self.core
+        return {"west": x - core[0], "east": core[2] - x, "south": y - core[1], "north": core[3] - y}[edge]
+
+    def pin_point(self, name):
+        pin = self.design["pins"].get(name)
+        if pin is None or pin["location"] is None:
+            return None
+        return tuple(value / self.units for value in pin["location"])
+
+    def pin_edge(self, point):
+        die = [value / self.units for value in self.design["die"]]
+        distances = {"west": point[0] - die[0], "east": die[2] - point[0],
+                     "south": point[1] - die[1], "north": die[3] - point[1]}
+        return min(distances, key=distances.get), distances
+
     def report(self, name, problems, summary):
         self.results[name] = not problems
         print(f"{'PASS' if not problems else 'FAIL'} {name}: {summary}")
@@ -210,6 +286,7 @@ class Checker:
             print(f"    {problem}")
         if len(problems) > 12:
             print(f"    ... {len(problems) - 12} more")
+        sys.stdout.flush()
 
     def box_um(self, component):
         return oriented_box(component, self.masters[component["master"]], self.units)
@@ -219,8 +296,17 @@ class Checker:
         top = self.limits.get("routing", {}).get("top_layer", "M7")
         if self.settings.get("CORE_UTILIZATION") != "47":
             problems.append(f"CORE_UTILIZATION is {self.settings.get('CORE_UTILIZATION')}, the target is 47")
-        if abs(float(self.settings.get("CORE_ASPECT_RATIO", 0)) - 1.3) > 0.01:
-            problems.append(f"CORE_ASPECT_RATIO is {self.settings.get('CORE_ASPECT_RATIO')}, the target is 1.3")
+        aspect = LONG_EDGE_RATIO if self.lane_edge == "west" else 1 / LONG_EDGE_RATIO
+        if abs(float(self.settings.get("CORE_ASPECT_RATIO", 0)) - aspect) > 0.01:
+            problems.append(f"CORE_ASPECT_RATIO is {self.settings.get('CORE_ASPECT_RATIO')}, the target is {aspect:.3g}")
+        if self.edges["scan"] != self.planned_scan_edge:
+            problems.append(f"SCAN_PORT_EDGE is {self.edges['scan']}, the floorplan puts the scan ports "
+                            f"{self.planned_scan_edge}")
+        if self.edges["entry"] != self.lane_edge:
+            problems.append(f"CLOCK_ENTRY_EDGE is {self.edges['entry']}, the plan has the entry among the lanes "
+                            f"on the {self.lane_edge} edge")
+        if self.lane_edge != "west" and len(self.settings.get("PIN_STRAP_TRACKS", "").split()) != 3:
+            problems.append("PIN_STRAP_TRACKS does not give the offset, width and pitch of the M5 straps")
         if layer_number(self.settings.get("MAX_ROUTING_LAYER")) > layer_number(top):
             problems.append(f"MAX_ROUTING_LAYER {self.settings.get('MAX_ROUTING_LAYER')} is above {top}")
         if layer_number(self.settings.get("MIN_ROUTING_LAYER")) < 1:
@@ -237,9 +323,17 @@ class Checker:
         die = self.design["die"]
         width = (die[2] - die[0]) / self.units
         height = (die[3] - die[1]) / self.units
-        ratio = height / width
-        if not 1.25 <= ratio <= 1.35:
-            problems.append(f"die height over width is {ratio:.3f}, the target is 1.3")
+        long_edges = "height over width" if self.lane_edge == "west" else "width over height"
+        ratio = height / width if self.lane_edge == "west" else width / height
+        if not LONG_EDGE_RATIO - 0.05 <= ratio <= LONG_EDGE_RATIO + 0.05:
+            problems.append(f"die {long_edges} is {ratio:.3f}, the target is {LONG_EDGE_RATIO}")
+        if "CORE_MARGIN" in self.settings:
+            margin = float(self.settings["CORE_MARGIN"])
+            core = self.core
+            gaps = (core[0] - die[0] / self.units, core[1] - die[1] / self.units,
+                    die[2] / self.units - core[2], die[3] / self.units - core[3])
+            if any(abs(gap - margin) > 0.001 for gap in gaps):
+                problems.append(f"core margins {', '.join(f'{gap:.3f}' for gap in gaps)} um, CORE_MARGIN is {margin}")
         self.report("outline", problems, f"die {width:.3f} x {height:.3f} um, ratio {ratio:.3f}")
 
     def check_utilization(self):
@@ -304,13 +398,17 @@ class Checker:
             if component["master"] == "fakeregfile_64x64" and side != "east":
                 problems.append(f"{name} ({component['orient']}) has its pins {side}, not east")
             if bank_group is not None:
-                wanted = "east" if bank_group[0] == 0 else "west"
+                # Side by side on the west edge's floorplan, stacked on the south edge's
+                wanted = "east" if bank_group[0] == 0 or self.lane_edge == "south" else "west"
                 if side != wanted:
                     problems.append(f"{name} ({component['orient']}) has its pins {side}, not {wanted} "
                                     f"into the hold channel")
         self.report("macro_orientation", problems, "deskew pins east, hold pins into their shared channel")
 
     def check_bands(self):
+        if self.lane_edge == "south":
+            self.check_bands_south()
+            return
         problems = []
         core = self.core
         width = core[2] - core[0]
@@ -339,6 +437,72 @@ class Checker:
             problems.append("the even bank does not stand west of the odd bank")
         self.report("macro_bands", problems, "deskew RAMs by lane pair, hold RAMs by group of four lanes")
 
+    def check_bands_south(self):
+        problems = []
+        core = self.core
+        slice_width = (core[2] - core[0]) / 16
+        row_step = 2.16
+        snap = 0.432 / 2
+        halo = float(self.settings.get("MACRO_ROWS_HALO_Y", 0))
+        south_band = float(self.settings.get("SOUTH_BAND_HEIGHT", 0))
+        strip = float(self.settings.get("OUTPUT_STRIP_WIDTH", 0))
+        channels = {"fakeregfile_64x64": float(self.settings.get("DESKEW_CHANNEL_WIDTH", 0)),
+                    "fakeram7_64x256": float(self.settings.get("HOLD_CHANNEL_WIDTH", 0))}
+        deskew_rows = set()
+        stacks = defaultdict(dict)
+        bands = []
+        for name, component in sorted(self.macros.items()):
+            box = self.box_um(component)
+            if round((box[1] - core[1]) * self.units) % round(row_step * self.units):
+                problems.append(f"{name} at y {box[1]:.3f} is off the {row_step} um grid")
+            lane, bank_group = self.macro_index(name)
+
+            # Each RAM and the channel east of it inside its lane slice or its column of four slices
+            if lane is not None:
+                first, count = lane, 1
+            elif bank_group is not None:
+                first, count = 4 * bank_group[1], 4
+            else:
+                continue
+            west = core[0] + first * slice_width
+            east = west + count * slice_width
+            channel_east = box[2] + channels.get(component["master"], 0)
+            if box[0] < west - snap or channel_east > east + snap:
+                where = f"lane slice {lane}" if lane is not None else f"the column of group {bank_group[1]}"
+                problems.append(f"{name} and its channel span {box[0] - core[0]:.1f} to "
+                                f"{channel_east - core[0]:.1f} um, outside {where} "
+                                f"({west - core[0]:.1f} to {east - core[0]:.1f} um)")
+
+            # Deskew RAMs in one row above the south band
+            if lane is not None:
+                deskew_rows.add(round(box[1], 3))
+                band = box[1] - halo - core[1]
+                bands.append(band)
+                if abs(band - south_band) > row_step:
+                    problems.append(f"{name} leaves a south band of {band:.2f} um, the plan has {south_band} um")
+            else:
+                stacks[bank_group[1]][bank_group[0]] = (name, box)
+        if len(deskew_rows) > 1:
+            problems.append(f"the deskew RAMs stand in {len(deskew_rows)} rows, not one")
+
+        # Hold stacks: even bank right below the odd bank, the odd one under the output strip
+        for group, banks in sorted(stacks.items()):
+            if set(banks) != {0, 1}:
+                problems.append(f"group {group} has banks {sorted(banks)}, not a stack of 0 and 1")
+                continue
+            (even, even_box), (odd, odd_box) = banks[0], banks[1]
+            pitch = math.ceil((even_box[3] - even_box[1]) / row_step - 1e-6) * row_step
+            if abs(even_box[0] - odd_box[0]) > 1e-6 or abs(odd_box[1] - even_box[1] - pitch) > 1e-6:
+                problems.append(f"group {group}: the even bank at ({even_box[0]:.3f}, {even_box[1]:.3f}) does not "
+                                f"stand right below the odd bank at ({odd_box[0]:.3f}, {odd_box[1]:.3f})")
+            ceiling = core[3] - strip - halo
+            if not ceiling - row_step < odd_box[3] <= ceiling + 1e-6:
+                problems.append(f"{odd} ends at {odd_box[3]:.2f} um, not within {row_step} um under the output "
+                                f"strip's halo at {ceiling:.2f} um")
+        lowest = min(bands, default=0.0)
+        self.report("macro_bands", problems, f"deskew row above a south band of {lowest:.2f} um, one RAM in each "
+                                             f"lane slice, hold stacks by group of four slices under the output strip")
+
     def check_keepouts(self):
         problems = []
         halo = float(self.settings.get("MACRO_PIN_HALO", 0))
@@ -363,9 +527,11 @@ class Checker:
                     if overlaps(box, strip):
                         intruders += 1
                         problems.append(f"{cell_name} lies in the pin halo of {name}")
+        # Rows of RAMs: frx stacks eight deskew and four hold rows, frx-south one deskew row and two hold rows
+        gaps = 7 + 3 if self.lane_edge == "west" else 0 + 1
         soft = sum(1 for blockage in self.design["blockages"] if blockage["soft"])
-        if soft < 10:
-            problems.append(f"{soft} soft blockages, the 10 gaps between stacked RAMs need one each")
+        if soft < gaps:
+            problems.append(f"{soft} soft blockages, the {gaps} gaps between stacked RAMs need one each")
         self.report("keepouts", problems, f"{len(strips)} pin halos of {halo} um, {intruders} cells in them, "
                                           f"{soft} soft blockages at channel mouths")
 
@@ -409,7 +575,7 @@ class Checker:
         for name, pin in self.design["pins"].items():
             if pin["use"] in ("POWER", "GROUND"):
                 continue
-            wanted = next((edge for pattern, edge in EDGES if re.match(pattern, name)), None)
+            wanted = next((edge for pattern, edge in self.pin_edges if re.match(pattern, name)), None)
             if pin["location"] is None:
                 problems.append(f"{name} is not placed")
                 continue
@@ -429,72 +595,193 @@ class Checker:
 
     def check_pin_order(self):
         problems = []
-        core = self.core
-        slice_height = (core[3] - core[1]) / 16
-        tolerance = slice_height / 2
-        lanes_west = defaultdict(list)
-        lanes_east = defaultdict(list)
+        pipe_edge, arb_edge = self.edges["pipe"], self.edges["arb"]
+        slice_length = self.edge_length(pipe_edge) / 16
+        tolerance = slice_length / 2
+        start = "south" if pipe_edge in ("west", "east") else "west"
+        lanes_pipe = defaultdict(list)
+        lanes_arb = defaultdict(list)
+        controls = []
         for name, pin in self.design["pins"].items():
             if pin["location"] is None:
                 continue
-            y = pin["location"][1] / self.units - core[1]
+            position = self.along(pipe_edge, self.pin_point(name))
             data = re.fullmatch(r"pipe_rx_data\[(\d+)\]", name)
             valid = re.fullmatch(r"pipe_rx_valid\[(\d+)\]", name)
             arb = re.fullmatch(r"arb_data\[(\d+)\]", name)
             if data:
-                lanes_west[int(data.group(1)) // 64].append((name, y))
+                lanes_pipe[int(data.group(1)) // 64].append((name, position, int(data.group(1))))
             elif valid:
-                lanes_west[int(valid.group(1))].append((name, y))
+                lanes_pipe[int(valid.group(1))].append((name, position, 1 << 16))
             elif arb:
-                lanes_east[(int(arb.group(1)) // 8) % 16].append((name, y))
-        for side, lanes in (("west", lanes_west), ("east", lanes_east)):
+                lanes_arb[(int(arb.group(1)) // 8) % 16].append((name, position, int(arb.group(1))))
+            elif re.match(r"arb_|nak_", name):
+                controls.append((name, position))
+        for side, lanes in ((pipe_edge, lanes_pipe), (arb_edge, lanes_arb)):
             means = []
             for lane in sorted(lanes):
-                for name, y in lanes[lane]:
-                    if not lane * slice_height - tolerance <= y <= (lane + 1) * slice_height + tolerance:
-                        problems.append(f"{name} at {y:.1f} um is outside lane slice {lane}")
-                means.append(sum(y for _, y in lanes[lane]) / len(lanes[lane]))
+                for name, position, _ in lanes[lane]:
+                    if not lane * slice_length - tolerance <= position <= (lane + 1) * slice_length + tolerance:
+                        problems.append(f"{name} at {position:.1f} um is outside lane slice {lane}")
+                means.append(sum(position for _, position, _ in lanes[lane]) / len(lanes[lane]))
+
+                # Within a slice: the bits in order, a PIPE lane's valid after its data
+                by_place = [name for name, _, _ in sorted(lanes[lane], key=lambda pin: pin[1])]
+                by_bit = [name for name, _, _ in sorted(lanes[lane], key=lambda pin: pin[2])]
+                if by_place != by_bit:
+                    problems.append(f"{side} pins of lane slice {lane} are not in bit order from the {start}")
             if means != sorted(means):
-                problems.append(f"{side} lanes are not in order from the south")
-        self.report("pin_order", problems, f"{len(lanes_west)} PIPE lanes west, {len(lanes_east)} lane slices "
-                                           f"of arb_data east")
+                problems.append(f"{side} lanes are not in order from the {start}")
+
+        # ARB/MUX control and NAK pins between the arb_data of slices 7 and 8
+        if controls and lanes_arb.get(7) and lanes_arb.get(8):
+            low = max(position for _, position, _ in lanes_arb[7])
+            high = min(position for _, position, _ in lanes_arb[8])
+            for name, position in controls:
+                if not low < position < high:
+                    problems.append(f"{name} at {position:.1f} um is not between lane slices 7 and 8 "
+                                    f"({low:.1f} to {high:.1f} um)")
+
+        # Scan ports in chain order, scan_en between the two halves of the chains
+        chains = int(self.settings.get("SCAN_CHAINS", 16))
+        planned = []
+        for chain in range(chains):
+            if chain == chains // 2:
+                planned.append("scan_en")
+            planned += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+        scan_edge = self.edges["scan"]
+        placed = [name for name in planned if self.pin_point(name) is not None]
+        by_place = sorted(placed, key=lambda name: self.along(scan_edge, self.pin_point(name)))
+        if by_place != placed:
+            first = next(index for index, (name, wanted) in enumerate(zip(by_place, placed)) if name != wanted)
+            scan_start = "south" if scan_edge in ("west", "east") else "west"
+            problems.append(f"scan ports are not in chain order from the {scan_start} with scan_en amid them: "
+                            f"{by_place[first]} stands where {placed[first]} belongs")
+        self.report("pin_order", problems, f"{len(lanes_pipe)} PIPE lanes {pipe_edge}, {len(lanes_arb)} lane slices "
+                                           f"of arb_data {arb_edge}")
+
+    def on_track(self, layer, axis, value):
+        start, count, step = self.design["tracks"][(layer, axis)]
+        index = (value - start) / step
+        return abs(index - round(index)) < 1e-6 and 0 <= round(index) < count
+
+    def check_pin_tracks(self):
+        problems = []
+        vertical = self.settings.get("IO_PLACER_V", "M5")
+        horizontal = self.settings.get("IO_PLACER_H", "M4")
+        core = [round(value * self.units) for value in self.core]
+        reach = round(STRAP_EDGE_REACH * self.units)
+        for layer, axis in ((vertical, "X"), (horizontal, "Y")):
+            if (layer, axis) not in self.design["tracks"]:
+                problems.append(f"the DEF gives no {axis} tracks of {layer}")
+        if problems:
+            self.report("pin_tracks", problems, "no track grid to hold the pins to")
+            return
+        clearance = self.design["tracks"][(vertical, "X")][2]
+
+        # Straps that reach each long edge: the DEF's own wires when it has them, else the settings' plan
+        straps = self.design["straps"].get(vertical, [])
+        edge_straps = {"south": sorted((strap[1], strap[3]) for strap in straps if strap[2] <= core[1] + reach),
+                       "north": sorted((strap[1], strap[3]) for strap in straps if strap[4] >= core[3] - reach)}
+        plan = [float(value) for value in self.settings.get("PIN_STRAP_TRACKS", "").split()]
+        if straps:
+            source = f"{len(edge_straps['south'])} south and {len(edge_straps['north'])} north {vertical} straps of the DEF"
+        elif len(plan) == 3:
+            offset, span, pitch = (round(value * self.units) for value in plan)
+            source = f"the strap plan of PIN_STRAP_TRACKS ({' '.join(f'{value:g}' for value in plan)})"
+        else:
+            problems.append(f"the DEF has no {vertical} straps and PIN_STRAP_TRACKS gives no plan of them")
+            source = "no straps"
+
+        counts = defaultdict(int)
+        for name, pin in sorted(self.design["pins"].items()):
+            if pin["use"] in ("POWER", "GROUND") or pin["location"] is None:
+                continue
+            x, y = pin["location"]
+            edge, _ = self.pin_edge((x / self.units, y / self.units))
+            if edge in ("west", "east"):
+                if pin["layer"] != horizontal:
+                    problems.append(f"{name} on the {edge} edge is on {pin['layer']}, not {horizontal}")
+                elif not self.on_track(horizontal, "Y", y):
+                    problems.append(f"{name} at y {y / self.units:.3f} is off the {horizontal} tracks")
+                continue
+            counts[edge] += 1
+            if pin["layer"] != vertical:
+                problems.append(f"{name} on the {edge} edge is on {pin['layer']}, not {vertical}")
+                continue
+            if not self.on_track(vertical, "X", x):
+                problems.append(f"{name} at x {x / self.units:.3f} is off the {vertical} tracks")
+
+            # A pin's track keeps one track pitch from the edge of every strap
+            if straps:
+                near = [(west, east) for west, east in edge_straps[edge]
+                        if west - clearance < x < east + clearance]
+                if near:
+                    west, east = near[0]
+                    gap = max(west - x, x - east)
+                    where = "lies under" if gap <= 0 else f"is {gap / self.units:.3f} um from"
+                    problems.append(f"{name} at x {x / self.units:.3f} {where} the {vertical} strap at "
+                                    f"{west / self.units:.3f} to {east / self.units:.3f}")
+            elif len(plan) == 3:
+                phase = (x - core[0] - offset) % pitch
+                if not span + clearance <= phase <= pitch - clearance:
+                    problems.append(f"{name} at x {x / self.units:.3f} is within one track of a planned "
+                                    f"{vertical} strap pair")
+        self.report("pin_tracks", problems, f"{counts['south']} south and {counts['north']} north pins on {vertical} "
+                                            f"against {source}")
 
     def check_clock_entry(self):
         problems = []
+        edge = self.edges["entry"]
         core = self.core
-        slice_height = (core[3] - core[1]) / 16
-        middle = (core[1] + core[3]) / 2
+        slice_length = self.edge_length(edge) / 16
+        axis = 1 if edge in ("west", "east") else 0
+        middle = (core[axis] + core[axis + 2]) / 2
         points = []
         for name in ENTRY_PORTS:
-            pin = self.design["pins"].get(name)
-            if pin is None or pin["location"] is None:
+            point = self.pin_point(name)
+            if point is None:
                 problems.append(f"{name} is not placed")
                 continue
-            x, y = (value / self.units for value in pin["location"])
-            points.append((x, y))
-            if abs(y - middle) > slice_height / 2:
-                problems.append(f"{name} at {y:.1f} um is off the boundary of lane slices 7 and 8 at {middle:.1f} um")
+            points.append(point)
+            if abs(point[axis] - middle) > slice_length / 2:
+                problems.append(f"{name} at {point[axis]:.1f} um is off the boundary of lane slices 7 and 8 at "
+                                f"{middle:.1f} um")
         if not hasattr(self, "net_of"):
             self.build_connectivity()
         scan_net = self.net_of.get(("PIN", "scan_clk"))
         muxes = sorted({inst for inst, term, _ in self.through_buffers(scan_net)[0] if inst != "PIN"}) if scan_net else []
         if len(muxes) != 3:
             problems.append(f"scan_clk reaches {len(muxes)} cells, not the three test clock muxes")
+
+        # Each clock port drives one fixed buffer at its pin
+        buffers = []
+        for port in CLOCK_PORTS:
+            loads = self.loads.get(self.net_of.get(("PIN", port)), [])
+            if len(loads) != 1 or loads[0][0] == "PIN":
+                problems.append(f"{port} drives {len(loads)} pins, not its one port buffer")
+                continue
+            buffer = loads[0][0]
+            buffers.append(buffer)
+            wanted = self.settings.get("ENTRY_BUF_CELL", self.master_name(buffer))
+            if self.master_name(buffer) != wanted:
+                problems.append(f"port buffer {buffer} of {port} is a {self.master_name(buffer)}, not {wanted}")
         farthest = 0.0
         if points:
             centre_x = sum(x for x, _ in points) / len(points)
             centre_y = sum(y for _, y in points) / len(points)
-            for inst in muxes:
+            for kind, inst in [("test clock mux", inst) for inst in muxes] + [("port buffer", inst) for inst in buffers]:
                 component = self.design["components"][inst]
                 if component["status"] not in ("FIXED", "FIRM"):
-                    problems.append(f"test clock mux {inst} is {component['status']}, not fixed")
+                    problems.append(f"{kind} {inst} is {component['status']}, not fixed")
                 if component["location"] is None:
                     continue
                 x, y = (value / self.units for value in component["location"])
                 distance = abs(x - centre_x) + abs(y - centre_y)
-                farthest = max(farthest, distance)
+                if kind == "test clock mux":
+                    farthest = max(farthest, distance)
                 if distance > ENTRY_REACH:
-                    problems.append(f"test clock mux {inst} stands {distance:.1f} um from the clock entry")
+                    problems.append(f"{kind} {inst} stands {distance:.1f} um from the clock entry")
         self.report("clock_entry", problems, f"{len(points)} entry pins around {middle:.1f} um, {len(muxes)} test "
                                              f"clock muxes, farthest {farthest:.1f} um from the entry")
 
@@ -678,6 +965,8 @@ class Checker:
         if len(plain) > 5:
             problems.append(f"{len(plain) - 5} more flops without scan")
         chain_count = int(self.settings.get("SCAN_CHAINS", 16))
+        scan_edge = self.edges["scan"]
+        reach = self.edge_length("south" if scan_edge in ("west", "east") else "west") / 4
         chained = set()
         lengths = []
         for chain in range(chain_count):
@@ -714,6 +1003,14 @@ class Checker:
                 problems.append(f"chain {chain} ends on {order[-1]}, which receives a crossing")
             if any(not self.master_name(inst).startswith("SDFH") for inst in order):
                 problems.append(f"chain {chain} holds a cell that is not a scan flop")
+
+            # Both ends within a quarter of the core's depth of the chain's flop nearest the scan edge
+            depths = [self.depth(scan_edge, inst) for inst in order]
+            if depths:
+                for end, depth in (("first", depths[0]), ("last", depths[-1])):
+                    if depth - min(depths) > reach:
+                        problems.append(f"chain {chain}'s {end} flop stands {depth:.1f} um from the {scan_edge} edge, "
+                                        f"{depth - min(depths):.1f} um behind its flop nearest the edge")
         if chained & spare_flops:
             problems.append(f"{len(chained & spare_flops)} spare flops are in a chain, such as {sorted(chained & spare_flops)[0]}")
         missing = flops - chained
@@ -737,19 +1034,20 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="Hold a floorplan or placed DEF to the floorplan and scan plan")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--level", default="", help="a level's own settings, read ahead of --config")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--limits", default="signoff/frx.limits.toml")
     parser.add_argument("--stage", choices=("floorplan", "placed"), default="placed")
     parser.add_argument("--expect-fail", default="", help="checks that must fail, comma separated")
     arguments = parser.parse_args()
 
-    settings = read_config(arguments.config)
+    settings = read_config(*[path for path in (arguments.level, arguments.config) if path])
     with open(arguments.limits, "rb") as limits_file:
         limits = tomllib.load(limits_file)
     platform = settings["PLATFORM_DIR"]
     lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
     lefs += [f"{platform}/lef/{macro}.lef" for macro in ("fakeregfile_64x64", "fakeram7_64x256")]
-    print(f"reading {arguments.def_file}")
+    print(f"reading {arguments.def_file}", flush=True)
     masters = read_lef(lefs)
     design = read_def(arguments.def_file)
 
@@ -763,6 +1061,8 @@ def main():
     checker.check_keepouts()
     checker.check_pins()
     checker.check_pin_order()
+    if checker.lane_edge != "west" or settings.get("PIN_STRAP_TRACKS"):
+        checker.check_pin_tracks()
     checker.check_clock_entry()
     if arguments.stage == "placed":
         checker.check_taps()
