@@ -152,9 +152,15 @@ foreach clock [dict keys $muxes] {
     set latest_clock $clock
   }
 }
+# A level may ask a clock to end later than that, where routing is known to take its tree away from
+# the latest one
 foreach clock [dict keys $muxes] {
   set added 0
   set step 0.0
+  set target $latest_mean
+  if {[dict exists $::env(CTS_BALANCE_LEAD) $clock]} {
+    set target [expr {$latest_mean + [dict get $::env(CTS_BALANCE_LEAD) $clock]}]
+  }
   while {$clock ne $latest_clock} {
     lassign [register_arrivals $clock ff] mean
     puts [format "balance %s: %.1f ps at FF against %.1f ps of %s, %d delay cells" $clock $mean $latest_mean \
@@ -163,7 +169,7 @@ foreach clock [dict keys $muxes] {
       set step [expr {$mean - $last}]
     }
     set last $mean
-    if {$mean > $latest_mean - $::env(CTS_BALANCE_TOLERANCE) || $mean + $step > $latest_mean} break
+    if {$mean > $target - $::env(CTS_BALANCE_TOLERANCE) || $mean + $step > $target} break
     lassign [register_arrivals $clock ss] mean latest
     if {$latest + 2 * $::env(CTS_BALANCE_TOLERANCE) > [dict get $insertion_budget $clock]} {
       puts [format "balance %s: %.1f ps at SS leaves no room in the budget" $clock $latest]

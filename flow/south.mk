@@ -23,6 +23,10 @@ export PIN_STRAP_TRACKS ?= 0.24 0.312 2.7
 # Scan
 export SCAN_PORT_EDGE ?= east
 
+# Clock tree: apb_clk's tree, which runs 215 um to the west edge, came out 16 ps earlier routed than
+# placed while core_clk's came out 13 ps later (R19), so it is balanced 20 ps later at FF
+export CTS_BALANCE_LEAD ?= apb_clk 20
+
 # Picture
 export IMAGE_DEF ?= build/south/flow/4_3_place.def
 export IMAGE_PNG ?= build/south/flow/frx_south_placed.png
