@@ -248,6 +248,35 @@ foreach master_name $macro_masters {
   }
 }
 
+# Cap the cell density of the strips beside the hold stacks where the level asks: the datapath's own
+# logic otherwise spreads up between the stacks, away from its band, on nets that need buffers
+if {$::env(HOLD_STRIP_DENSITY) ne ""} {
+  set stacks {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      set box [$inst getBBox]
+      lappend stacks [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set halo_x $::env(MACRO_ROWS_HALO_X)
+  set stack_ly [expr {[tcl::mathfunc::min {*}[lmap stack $stacks {lindex $stack 2}]] / double($dbu) - $halo_y / double($dbu)}]
+  set stack_uy [expr {[tcl::mathfunc::max {*}[lmap stack $stacks {lindex $stack 3}]] / double($dbu) + $halo_y / double($dbu)}]
+  set strip_lx $core_lx
+  foreach stack [lsort -unique -integer -index 0 $stacks] {
+    lassign $stack ram_lx ram_ux
+    set strip_ux [expr {$ram_lx / double($dbu) - $halo_x}]
+    if {$strip_ux > $strip_lx} {
+      create_blockage -region [list $strip_lx $stack_ly $strip_ux $stack_uy] -max_density $::env(HOLD_STRIP_DENSITY)
+      puts [format "hold strip %.3f to %.3f um at %s%%" $strip_lx $strip_ux $::env(HOLD_STRIP_DENSITY)]
+    }
+    set strip_lx [expr {$ram_ux / double($dbu) + $::env(HOLD_CHANNEL_WIDTH)}]
+  }
+  if {$core_ux > $strip_lx} {
+    create_blockage -region [list $strip_lx $stack_ly $core_ux $stack_uy] -max_density $::env(HOLD_STRIP_DENSITY)
+    puts [format "hold strip %.3f to %.3f um at %s%%" $strip_lx $core_ux $::env(HOLD_STRIP_DENSITY)]
+  }
+}
+
 # Tracks of a vertical pin layer that keep clear of its power straps, in microns. Each strap group
 # starts at a given offset from the core's west edge and repeats at the strap pitch; a track must keep
 # one pitch from it.
