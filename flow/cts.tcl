@@ -266,6 +266,7 @@ unset_dont_use $::env(FREED_CELLS)
 
 # Time the tree: port budgets now count from the registers' mean arrival
 set ::clock_tree_built 1
+wires_ahead {estimate_parasitics -placement}
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

@@ -3,14 +3,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 5_4_route
 set ::clock_tree_built 1
-load_timing
-unset_case_analysis [get_ports scan_en]
-routing_layers
 
 # Time the routed wires as extracted
 proc extract {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 }
+
+load_timing extract
+unset_case_analysis [get_ports scan_en]
+routing_layers
 
 # Worst setup slack at SS and hold slack at both corners, in ps
 proc worst_slacks {} {

@@ -6,7 +6,7 @@ load_stage 5_5_eco
 # Time the shift mode on the routed wires as extracted
 set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
-load_timing
+load_timing [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing]
 routing_layers
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 set hold [expr {min([sta::worst_slack -min -scene ff], [sta::worst_slack -min -scene ss])}]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 5_1_cts
 set ::clock_tree_built 1
-load_timing
+load_timing {estimate_parasitics -placement}
 unset_case_analysis [get_ports scan_en]
 
 # Route signals on M2 to M7 and clocks from M4, and stop on any overflow

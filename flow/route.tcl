@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 5_3_shift_hold
 set ::clock_tree_built 1
-load_timing
+load_timing {routing_layers; estimate_parasitics -global_routing}
 unset_case_analysis [get_ports scan_en]
 routing_layers
 

@@ -52,14 +52,32 @@ proc routing_layers {} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 }
 
-# Read the constraints with wire values for estimates
-proc load_timing {} {
-  read_sdc $::env(SDC_FILE)
+# Wire values for estimates
+proc wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 
   # The platform gives M8 and M9 no resistance; take the extraction rules' values
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Put the stage's wires in ahead of the constraints, where the level asks for it, so that the port budgets
+# count from the register nearest the mean arrival on these wires, as sign-off picks it on its SPEF.
+# Picked without wires, the reference can land on a register well off the mean of the wired tree.
+proc wires_ahead {wires} {
+  if {$::env(PORT_REFERENCE_ON_WIRES)} {
+    wire_values
+    uplevel #0 $wires
+  }
+}
+
+# Read the constraints with wire values for estimates, after the stage's wires if given
+proc load_timing {{wires {}}} {
+  if {$wires ne ""} {
+    wires_ahead $wires
+  }
+  read_sdc $::env(SDC_FILE)
+  wire_values
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use $::env(FREED_CELLS)
 }

@@ -7,7 +7,7 @@ load_stage 5_2_grt
 # clock muxes
 set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
-load_timing
+load_timing {routing_layers; estimate_parasitics -global_routing}
 routing_layers
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1

@@ -27,6 +27,9 @@ export SCAN_PORT_EDGE ?= east
 # placed while core_clk's came out 13 ps later (R19), so it is balanced 20 ps later at FF
 export CTS_BALANCE_LEAD ?= apb_clk 20
 
+# Port budgets: reference register picked on each stage's wires, as sign-off picks it on its SPEF
+export PORT_REFERENCE_ON_WIRES ?= 1
+
 # Picture
 export IMAGE_DEF ?= build/south/flow/4_3_place.def
 export IMAGE_PNG ?= build/south/flow/frx_south_placed.png
