@@ -22,7 +22,7 @@ DESIGN_FILES := $(wildcard rtl/*.sv)
 endif
 RTL_FILES := $(filter-out rtl/ram_models/%,$(DESIGN_FILES))
 
-.PHONY: own-checks global-route ff-arcs eco eq-cr1-fault cr1-netlist cr1-image cr1-timing cr1-faults cr1-views cr1-synth eq-cr1 all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
+.PHONY: congestion-map own-checks global-route ff-arcs eco eq-cr1-fault cr1-netlist cr1-image cr1-timing cr1-faults cr1-views cr1-synth eq-cr1 all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
   check-floorplan check-spares image route clocks scan-shift xprop unit ci signoff views hold-share cell-breakdown path-classes clean FORCE
 all: synth
 
@@ -505,7 +505,7 @@ cr1-faults: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/6_final.def
 # pixels of the halved picture, so each outline has its own. IMAGE_FROM_DEF and IMAGE_OUT give another DEF
 # and file to one level's target.
 IMAGE_DIR := $(BUILD)/images
-IMAGE_LEVELS := frx frx-cr1
+IMAGE_LEVELS := frx frx-cr1 frx-south
 
 IMAGE_DEF_frx = $(FLOW_DIR)/6_final.def
 IMAGE_OUT_frx = runs/frx_layout.png
@@ -514,6 +514,11 @@ IMAGE_LABELS_frx = -annotate +24+316 '< clock entry' -annotate +26+40 'lane 15' 
 IMAGE_DEF_frx-cr1 = $(ECO_DIR)/6_final.def
 IMAGE_OUT_frx-cr1 = runs/frx_cr1_layout.png
 IMAGE_LABELS_frx-cr1 = $(IMAGE_LABELS_frx)
+
+IMAGE_DEF_frx-south = $(BUILD)/south/flow/6_final.def
+IMAGE_OUT_frx-south = runs/frx_south_layout.png
+IMAGE_LABELS_frx-south = -background black -gravity south -splice 0x16 -gravity northwest -annotate +304+485 '^ clock entry' \
+  -annotate +22+485 'lane 0' -annotate +548+485 'lane 15'
 
 # $(call image_rule,LEVEL)
 define image_rule
@@ -535,6 +540,13 @@ $(error IMAGE_FROM_DEF and IMAGE_OUT are for one level's target, such as image-f
 endif
 endif
 image: $(addprefix image-,$(IMAGE_LEVELS))
+
+# Map of the gcells over capacity in a placed congestion report over the RAMs, for runs/, outside CI
+CONGESTION_MAP ?= $(BUILD)/images/congestion.png
+
+congestion-map: $(FLOW_DIR)/reports/placed_congestion.rpt
+	@mkdir -p $(dir $(CONGESTION_MAP))
+	python3 scripts/congestion_map.py --def $(FLOW_DIR)/4_3_place.def --report $< --png $(CONGESTION_MAP)
 
 # Picture of the patch region for runs/: the patch nets' wires alone over the cells
 cr1-image: $(ECO_DIR)/6_final.def

@@ -186,3 +186,31 @@ K7    Firmware that writes 0 for the shortest timeout now    minor     The inter
       turns the timer off.                                             from release 1.2.1 and that earlier releases store  a sweep writes each power of two from 1 to
                                                                        1.                                                  2048
 ====  =====================================================  ========  ==================================================  ==========================================
+
+Derivative frx-south
+--------------------
+
+The plan for release 1.3, the level ``frx-south`` on a wide outline with the PHY on the south edge, was
+reviewed by one reviewer with the requirements, the plan and the specification's floorplan, grid,
+clock and budget sections. The outline, the pin spacing on both long edges, the widths of the hold and
+deskew columns, the trunk and branch lengths, the reach of the verdict fan-out and of the hold read and
+the RAM orientations were worked through without a fault.
+
+====  =====================================================  ========  ==================================================  ==========================================
+Row   Failing case                                           Severity  Fix                                                 Covered by
+====  =====================================================  ========  ==================================================  ==========================================
+D1    Two sign-offs at once with a build beside them came    serious   One sign-off at a time. ``make signoff`` builds     ``make signoff``'s order; a whole run of
+      within 3 GB of the machine's memory, and SO13 was                frx-south's layout, views and own checks beside     the three levels from a clean checkout,
+      stopped twice by the kernel's memory limit.                      frx's sign-off, then signs off frx-cr1 and          with its peak memory, is still to run
+                                                                       frx-south one after the other.
+D2    A quarter turn of ``frx``'s pins puts lane 0 at the    minor     APB and scan are turned, the PIPE and ARB/MUX       the floorplan check's pin_order item on
+      east end of the south edge, against the plan's                   pins are mirrored, with lane 0 at the west on       frx-south, seen to fail on the planted
+      table.                                                           both long edges. A PHY with the other order uses    floorplan with lanes numbered from the
+                                                                       the lane reversal bit.                              east
+D3    With RAM edges on the 2.16 um grid and their halos,    minor     The cell bands are about 22, 55 and 12 um (22.68,   the trial placement's congestion (R18,
+      the RAM bands take 126.64 um and leave 89.4 um of                54.08 and 12.6 um as built), and the south band     *frx-south*, section Trial floorplan)
+      the 216 um core, not 91 um.                                      gives way first.
+D4    At an M5 strap pitch of 3.8 um the rail drop would     minor     The pitch stays at 2.7 um. Overflow is relieved by  sign-off's ir check on frx-south
+      pass 2%, since it grows with the square of the                   layer assignment or band sizes, and only a strap
+      distance between via stacks.                                     width may change, with the drop check run again.
+====  =====================================================  ========  ==================================================  ==========================================

@@ -34,6 +34,35 @@ farther apart than the PIPE pins, and their order is in *Kenmare-FRX receive pat
 lane slice *L*, so byte order on the pins is lane order, not ascending byte number. Route the ARB/MUX
 bus with that order in mind.
 
+Pins of frx-south
+-----------------
+
+``frx-south`` is the same block for a die whose x16 PHY lies along the south edge and whose ARB/MUX lies
+to the north. Its ports, modes and budgets are those of ``frx``. Only the outline and the pin edges
+differ. APB and scan keep their places on ``frx`` turned a quarter turn counter-clockwise, but the
+PIPE and ARB/MUX pins are mirrored against a pure turn, so lanes are numbered from the west on both long
+edges. Signal pins are on M5 on the south and north edges, on tracks clear of the M5 power straps, and
+on M4 on the west and east edges.
+
+=============  ==============================================================================
+Edge           Pins
+=============  ==============================================================================
+south, west    PIPE lanes 0 to 7 from the west, each lane's 64 data bits followed by its valid bit
+south, middle  clock entry between lanes 7 and 8, from the west: ``apb_rst_n``, ``core_rst_n``,
+               ``rx_rst_n``, ``test_mode``, ``rx_pclk``, ``core_clk``, ``scan_clk``, ``apb_clk``
+south, east    PIPE lanes 8 to 15
+north          ``arb_data`` bytes 16\ *k* + *L* above lane slice *L*, from the west, and between
+               slices 7 and 8 ``arb_valid``, ``arb_half``, ``arb_kill``, ``arb_seq``,
+               ``nak_valid``, ``nak_selective``, ``nak_seq``
+west           APB data and control, south of the middle
+east           ``scan_in`` and ``scan_out`` in chain order from the south, ``scan_en`` between
+               chains 7 and 8
+=============  ==============================================================================
+
+Lane 0 of the PHY must meet the west end of the south edge. A PHY that numbers its lanes the other way
+round is served by REVERSE in the CTRL register (*Kenmare-FRX interface*, section Registers), not by
+crossing the lanes over at the top level.
+
 Clocks and modes
 ----------------
 

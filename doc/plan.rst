@@ -665,3 +665,99 @@ needed from the register and its wire        16            26            26
 ===========================================  ============  ============  =============
 
 A scan flop's clock to output at FF is about 40 ps, so the launching register covers each row alone.
+
+Derivative frx-south
+--------------------
+
+Release 1.3 adds the level ``frx-south`` for a second die of the memory expander, whose x16 PHY lies
+along the south die edge and whose ARB/MUX lies north of the block. Its function is release 1.2.1's:
+the sources patched by change CR1 are synthesized afresh, so CR1 is ordinary logic there. Only the
+outline, the pins, the floorplan and the clock entry differ from ``frx``, whose layout stays as
+released.
+
+Outline of frx-south
+~~~~~~~~~~~~~~~~~~~~
+
+The core is sized as ``frx``'s, from the measured cell and RAM area of its own netlist (28,844 um2)
+at a starting utilization of 47%, but wider than tall, so that the sixteen lanes line the long south
+and north edges. For the aspect of 1.3 the height takes the whole rows that fit (100 rows of 2.16 um
+pairs, 216.0 um), and the width the rest of the area, snapped up to 0.432 um. The outline was frozen
+at the first full build (run R18), at 47.0%.
+
+==========  =================  ==========  ===================================================
+Outline     Size (um)          Area (um2)  Note
+==========  =================  ==========  ===================================================
+die         288.576 x 220.320  63,579
+core        284.256 x 216.000  61,399      5,264 sites by 800 rows, 1.32:1
+lane slice  17.766 x 216.000               16 vertical bands, lane 0 at the west
+==========  =================  ==========  ===================================================
+
+The data flow north, so the bands of ``frx`` become horizontal. RAM edges stay on the 2.16 um grid
+and every RAM keeps a halo of 1.08 um, so the two RAM bands take 126.6 um of the 216 um and leave
+89.4 um to the three cell bands.
+
+=====================  ===================  ===========  ==============================================
+Band, south to north   y (um)               Height (um)  Content
+=====================  ===================  ===========  ==============================================
+south band             2.160 to 24.840      22.68        ``rx_pclk`` input registers and lane crossbar
+deskew row             25.920 to 53.920     28.0         one deskew RAM in each slice, pins east
+datapath               55.000 to 109.080    54.08        CRC and FEC trees, placed freely
+hold RAMs, even bank   110.160 to 156.960   46.8         group *G* in the column of slices 4\ *G* to
+                                                         4\ *G* + 3, pins east
+hold RAMs, odd bank    157.680 to 204.480   46.8         above the even bank of its group, pins east
+output strip           205.560 to 218.160   12.6         output registers under the ``arb_data`` pins
+=====================  ===================  ===========  ==============================================
+
+Lane *L*'s deskew RAM stands at the west side of slice *L* (x = 2.160 for lane 0 to 268.704 for lane
+15, snapped to 0.432 um) and faces a channel of about 9.4 um inside the slice, which holds its write and
+RD registers. The channels open to the south band and the datapath band at their ends. Each group's
+two hold RAMs stand in a column of 71.064 um at x = 11.232, 82.080, 153.360 and 224.208 um and face one
+channel of 20 um to their east, which leaves about 17.8 um of the column to logic.
+
+Pin keep-outs, halos and the soft blockage at the channel mouths follow ``frx``'s rules. The only gap
+between stacked RAMs of one kind is the 0.72 um between each group's two hold RAMs, and its blockage
+runs across all four stacks and their pin keep-outs.
+
+Pins of frx-south
+~~~~~~~~~~~~~~~~~
+
+APB and scan take ``frx``'s places turned a quarter turn counter-clockwise. The PIPE and ARB/MUX pins
+are mirrored against a pure turn, so that lane 0 is at the west end of both long edges. Spans are
+fractions of the core edge, from the west or from the south.
+
+=====  ===============  ===========================================================================
+Edge   Span             Pins, in order
+=====  ===============  ===========================================================================
+south  0 to 0.485       lanes 0 to 7, each lane's 64 ``pipe_rx_data`` bits followed by its
+                        ``pipe_rx_valid``
+south  0.485 to 0.515   clock entry, from the west, in ``frx``'s order
+south  0.515 to 1       lanes 8 to 15, as lanes 0 to 7
+north  0 to 1           ``arb_data`` bytes 16\ *k* + *L* (*k* = 0 to 7) above slice *L*, and between
+                        slices 7 and 8 ``arb_valid``, ``arb_half``, ``arb_kill``, ``arb_seq``,
+                        ``nak_valid``, ``nak_selective``, ``nak_seq``
+west   0.25 to 0.48     APB, in ``frx``'s order
+east   0.05 to 0.95     ``scan_in`` and ``scan_out`` of each chain in chain order from the south, with
+                        ``scan_en`` between chains 7 and 8
+=====  ===============  ===========================================================================
+
+South and north pins are on M5, each on the free track nearest its even spacing that keeps one track
+pitch (48 nm) clear of the M5 straps. With the straps every 2.7 um the edge offers about 17 such
+tracks a micrometre against about 3.7 pins a micrometre. West and east pins are on M4, where the grid
+has no straps.
+
+Grid, clocks and scan of frx-south
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is ``frx``'s (section Power grid), with M5 straps at 2.7 um. The long buses now run
+north on M3, M5 and M7, where M5 and M7 also carry straps. These vertical layers offer about 56 tracks
+a micrometre against about 57 on ``frx``'s horizontal bus layers, so the grid is kept as it is. A wider
+M5 pitch would save tracks but raise the rail drop with the square of the distance between via stacks.
+
+Every clock enters at the middle of the south edge, between lanes 7 and 8, and the test clock muxes and
+port buffers are fixed there as on ``frx``. The clock script builds the trees and the three scheduled
+offsets with ``frx``'s table and sizes them again at FF for the new distances. The trunk to the die
+centre is about 110 um and the ``deskew_rclk`` branch to the deskew row about 191 um.
+
+The 48 spare groups stand over the same control regions. The 16 scan chains are cut in horizontal
+strips, each running west along one half of its strip and back east along the other, so that both ends
+lie near the east edge, and they are numbered from the south like their ports.
