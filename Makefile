@@ -263,6 +263,11 @@ own-checks: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v
 	echo "==> scan shift test on the routed netlist"; \
 	$(SIM_ENV) python3 scripts/scan_shift.py $(SCAN_DIR)/frx_routed.v --chains $(FLOW_DIR)/scan_chains.tsv \
 	  --build $(SCAN_DIR)/routed || status=1; \
+	for mode in func shift; do \
+	  echo "==> worst setup and hold in mode $$mode as the flow times them, for the comparison with sign-off"; \
+	  { FLOW_TIMING_MODE=$$mode $(call measure,scripts/flow_timing.tcl,$(OWN_DIR)/flow_timing_$$mode.log) | grep '^flow timing'; } \
+	    || status=1; \
+	done; \
 	exit $$status
 
 # frx is signed off beside the project's own scripts, the ECO and frx-south's layout, then frx-cr1 and

@@ -26,11 +26,14 @@ proc offset_sinks {row} {
 # the clock stage, before routing, is timed on placement estimates where CLOCK_REPORT_ESTIMATE is set.
 proc time_routed {} {
   set ::clock_tree_built 1
-  load_timing
   if {[info exists ::env(CLOCK_REPORT_ESTIMATE)] && $::env(CLOCK_REPORT_ESTIMATE)} {
-    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-    estimate_parasitics -placement
+    set wires {
+      set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+      estimate_parasitics -placement
+    }
   } else {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    set wires {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing}
   }
+  load_timing $wires
+  uplevel #0 $wires
 }
