@@ -248,9 +248,10 @@ foreach master_name $macro_masters {
   }
 }
 
-# Cap the cell density of the strips beside the hold stacks where the level asks: the datapath's own
-# logic otherwise spreads up between the stacks, away from its band, on nets that need buffers
-if {$::env(HOLD_STRIP_DENSITY) ne ""} {
+# Keep the placer out of the strips beside the hold stacks where the level asks, a trial against the
+# datapath's logic spreading up between the stacks. The blockages are soft: the taps in those rows
+# fail the placement check under a blockage with a density cap.
+if {$::env(HOLD_STRIP_BLOCKAGE) ne ""} {
   set stacks {}
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
@@ -266,14 +267,14 @@ if {$::env(HOLD_STRIP_DENSITY) ne ""} {
     lassign $stack ram_lx ram_ux
     set strip_ux [expr {$ram_lx / double($dbu) - $halo_x}]
     if {$strip_ux > $strip_lx} {
-      create_blockage -region [list $strip_lx $stack_ly $strip_ux $stack_uy] -max_density $::env(HOLD_STRIP_DENSITY)
-      puts [format "hold strip %.3f to %.3f um at %s%%" $strip_lx $strip_ux $::env(HOLD_STRIP_DENSITY)]
+      create_blockage -soft -region [list $strip_lx $stack_ly $strip_ux $stack_uy]
+      puts [format "hold strip %.3f to %.3f um blocked" $strip_lx $strip_ux]
     }
     set strip_lx [expr {$ram_ux / double($dbu) + $::env(HOLD_CHANNEL_WIDTH)}]
   }
   if {$core_ux > $strip_lx} {
-    create_blockage -region [list $strip_lx $stack_ly $core_ux $stack_uy] -max_density $::env(HOLD_STRIP_DENSITY)
-    puts [format "hold strip %.3f to %.3f um at %s%%" $strip_lx $core_ux $::env(HOLD_STRIP_DENSITY)]
+    create_blockage -soft -region [list $strip_lx $stack_ly $core_ux $stack_uy]
+    puts [format "hold strip %.3f to %.3f um blocked" $strip_lx $core_ux]
   }
 }
 
