@@ -104,4 +104,13 @@ R15   routed and ECO   770f1a9, clean clone, make signoff        routed, before 
 R17   routed and ECO   5256271, clean clone, make signoff        routed, before ECOs  +73.2          0     -8.3          as R11                0             15,687 um2     Change CR1 in metal
 SO14  release          R17, frx, in make signoff                 sign-off             +74.9          0     +4.7 (shift)  n/a                   0 judged      15,687 um2     Change CR1 in metal
 SO15  release          R17, frx-cr1, in make signoff             sign-off             +54.4          0     +4.7 (shift)  n/a                   0 judged      15,687 um2     Change CR1 in metal
+V1    routed           frx, scripts of 71e0584                   not timed            not timed      n/a   not timed     as R11                0             15,687 um2     frx-south
+R18   routed           frx-south, plan's floorplan               routed, before ECOs  +46.9          0     -6.9          0 over full capacity  0             not recorded   frx-south
+R19   routed           14646e1, pins clear of straps             routed, before ECOs  +70.3          0     -13.0         0 over full capacity  0             15,907 um2     frx-south
+SO16  sign-off         R19, stopped after 16 checks              sign-off             not reached    n/a   not reached   n/a                   not reached   15,907 um2     frx-south
+R20   routed           f3b6535, apb_clk balanced later           routed, before ECOs  +49.7          0     -2.9          0 over full capacity  0             15,874 um2     frx-south
+R21   global route     R20, strips beside hold RAMs blocked      not timed            stopped        n/a   stopped       stopped               not run       not recorded   frx-south
+R22   routed           R20, placement density 0.62               routed, before ECOs  +19.5          0     -16.2         0 over full capacity  0             15,831 um2     frx-south
+V2    routed           frx, 1c1964d, clean clone                 not timed            not timed      n/a   not timed     as R11                0             15,687 um2     frx-south
+R23   routed           1c1964d, port reference on wires          routed, before ECOs  +72.4          0     +6.0          0 over full capacity  3 (router)    15,846 um2     frx-south
 ====  ===============  ========================================  ===================  =============  ====  ============  ====================  ============  =============  =======================================

@@ -1,0 +1,124 @@
+frx-south
+=========
+
+``frx-south`` is release 1.2.1's function on a wide outline with the PHY on the south edge
+(*Kenmare-FRX receive path*, section Derivative frx-south). This record follows its first builds, from
+the trial floorplan to the layout that sign-off judged. Every build ran the whole flow at four threads
+from the patched sources' own synthesis (87,230 cells, 28,844 um2 with the RAMs).
+
+Trial floorplan
+---------------
+
+R18 placed the plan's floorplan as it stands: a south band of 22.68 um, the row of deskew RAMs, a
+datapath band of 54.08 um, the four hold stacks and an output strip of 12.6 um. Placed timing met setup
+with ideal clocks (``core_clk`` +60.6 ps, ``rx_pclk`` +143.1 ps at SS) and had 133 hold misses in
+``rx_pclk`` down to -3.9 ps, which the clock stage repairs. The placed congestion report counted 8,137
+gcell edges over the adjusted capacity, by 8,836 tracks, with no edge over the full capacity. That is
+1.8 times ``frx``'s 4,564 edges. The router's summary::
+
+    [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 130% near
+    (111.7, 158.5) um. With 192 tracks over 115% and 0 gcell edges short of free tracks
+
+.. image:: frx_south_congestion.png
+   :width: 480
+
+The map shows the gcells over capacity of R18's placed global route over the RAMs (yellow one track
+over, red four or more). The hot spots are two. Vertical demand rises in the middle of the south band
+and through the deskew channels of lanes 7 to 10, where the lane crossbar meets the clock entry. In the
+hold region the worst spot is the gap between group 1's two RAMs at its pin edge, where wires cross the
+stack horizontally, and the channel of group 1 beside it. The datapath band itself is not the worst
+place, so the floorplan was routed as it stands. Global routing ended with no edge over the full
+capacity and -20.7 ps of setup on its own estimate. R18 routed with no violation left after the ECOs, at
++46.9 ps of setup and -6.9 ps of hold before the routed ECO, +5.6 ps after it and +14.9 ps in shift
+after the shift ECO.
+
+Pins clear of the straps
+------------------------
+
+The floorplan check on R18's placement found 206 of the 2,097 south and north pins on tracks under an
+M5 strap or within one track of it. The strap plan of the floorplan script took the strap offset of the
+grid script (0.3 um) as the west edge of each VDD and VSS pair, where the grid script centres the first
+strap on it, so the pair spans 0.24 to 0.552 um of every 2.7 um. R19 moved the pins to tracks clear of
+the real straps (``PIN_STRAP_TRACKS`` 0.24 um) and froze the outline at 284.256 x 216 um, as R18 had
+sized it. The floorplan check then passed on every item.
+
+Shift skew
+----------
+
+The project's clock script on R19 failed one target::
+
+    scan_clk   ss         17375     315.0     246.8     335.1      88.3
+    clock targets missed: scan_clk skew 88.3 ps at SS
+
+In shift, ``scan_clk`` drives all three trees, and ``apb_clk``'s 147 registers, whose tree runs about
+215 um from the south entry to the APB block by the west edge, arrived 72.5 ps before ``core_clk``'s at
+SS. The clock stage had balanced ``apb_clk`` to 12.7 ps under ``core_clk`` at FF on placement
+estimates, but routed, ``apb_clk`` came out 16.3 ps earlier and ``core_clk`` 13.4 ps later than
+estimated. R20 balances ``apb_clk`` 20 ps later than the latest tree (``CTS_BALANCE_LEAD``), which took
+it five delay cells instead of three.
+
+==============================  ========  ========
+Clock script, SS                R19       R20
+==============================  ========  ========
+core_clk mean arrival           315.9 ps  315.4 ps
+apb_clk mean arrival            243.4 ps  281.8 ps
+scan_clk skew in shift          88.3 ps   48.4 ps
+core_clk skew in func           24.2 ps   22.8 ps
+==============================  ========  ========
+
+Port budgets against the reference that sign-off takes
+------------------------------------------------------
+
+The constraints count every port budget from a reference register nearest the mean clock arrival,
+which the sign-off command's SDC helper picks when the constraints are read. Each layout stage read
+the constraints before it had any wires, so the flow picked its reference on unwired clock trees,
+while sign-off picks it after reading its SPEF. On ``frx``'s release layout (R17) the flow's shift ECO
+took ``u_out.raw_data[11]``, 0.1 ps from the unwired mean at FF but 12.4 ps late once wired, because
+its clock gate's branch is long. Sign-off took ``u_out.direct_data[122]``, 0.01 ps from its mean. On
+the path from ``scan_in[11]`` to ``u_hold_buffer.g_stream[0].data[14]``, in shift at FF, the terms were
+these (trials Q1 and Q2, on copies of R17's database and SO14's files):
+
+===================================  ===========================  ==========================  =========
+Term at FF (ps)                      Flow, reference unwired      Sign-off SO14               Effect
+===================================  ===========================  ==========================  =========
+launch at the reference, early       196.81 (``raw_data[11]``)    186.37 (``direct_data``)    +10.43
+port to the scan input               51.27                        49.61                       +1.66
+capture clock                        221.62                       221.11                      -0.51
+library hold                         1.84                         2.17                        +0.33
+slack                                +16.61                       +4.70                       +11.91
+===================================  ===========================  ==========================  =========
+
+With ``PORT_REFERENCE_ON_WIRES`` set, each stage estimates or extracts its wires before it reads the
+constraints and again after, and the flow then read +4.93 ps on the same path (Q2), within 0.23 ps
+of sign-off. The setting is 0 for ``frx``, whose stages issue exactly the commands they did before, so
+its final DEF keeps release 1.2's digest (build V2 of commit 1c1964d). R23 is R20 with the setting on.
+Its routed figures before the ECOs were +72.4 ps of setup and +6.0 ps of hold, so the routed ECO had
+nothing to repair, and the shift ECO padded shift hold from 6.0 to 15.0 ps.
+
+Cells and area
+--------------
+
+Release 1.1's goals bind on ``frx-south`` too: 105,000 placed cells and 15,830 um2 of standard cells.
+R19 ended with 106,864 cells and 15,907.3 um2, 2,627 cells more than ``frx``'s 104,237 on a synthesized
+netlist of the same size (87,210 cells against 86,892). By ``scripts/cell_breakdown.py`` the excess lies
+in two classes, slew and load buffers (6,947 against 5,018) and hold cells (4,416 against 3,495). Of the
+slew buffers, 2,485 stand between the hold stacks (y 100 to 220 um), against 382 in ``frx``'s hold
+columns. The FEC correction and the post-FEC CRC, which ``frx`` keeps in its datapath column, spread
+up between the stacks on ``frx-south``, since the strips beside the stacks offer placement room that
+``frx``'s narrow hold channel does not. Of the hold cells, 297 pad scan links within one clock leaf,
+against 34 on ``frx``, which is not explained yet.
+
+====  ==========================================================  ========  ==========  =========
+Run   Change                                                      Cells     um2         Setup ps
+====  ==========================================================  ========  ==========  =========
+R19   plan's floorplan, pins clear of the straps                  106,864   15,907.3    +70.3
+R20   R19, ``apb_clk`` balanced 20 ps later                       107,452   15,874.2    +49.7
+R21   R20, soft blockages over the strips beside the hold stacks  stopped   stopped     stopped
+R22   R20, placement density 0.62 instead of 0.55                 107,406   15,830.7    +19.5
+R23   R20, port reference on wires                                106,788   15,846.2    +72.4
+====  ==========================================================  ========  ==========  =========
+
+R21 tested the cause directly: with the strips blocked, placement added 3,363 cells more than R20's, so
+the logic between the stacks is where it serves its nets best, and the blockage was dropped. R22 packed
+the placement tighter, which ended 46 cells and 43.5 um2 below R20 but cost 30 ps of setup. Neither closes the gap of about 1,800 cells, so both goals stay open with R23's figures
+and the cause above. Setup figures are the flow's routed figures before the ECOs.
