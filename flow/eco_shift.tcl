@@ -27,8 +27,52 @@ if {$hold < $::env(ECO_SHIFT_HOLD_MARGIN)} {
 detailed_placement
 check_placement
 global_route -end_incremental
+set drc_report $::env(REPORTS_DIR)/eco_shift_drc.rpt
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/eco_shift_drc.rpt -verbose 1
+  -output_drc $drc_report -verbose 1
+
+# Route again, first and from scratch, the nets of any violation that the route left. A net that reaches
+# a RAM pin keeps its wire, since that pin has one way in, so the other net of the pair moves.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+  set report [open $drc_report]
+  set pairs [regexp -all -inline {srcs:[^\n]*} [read $report]]
+  close $report
+  if {![llength $pairs]} break
+  set moved {}
+  foreach pair $pairs {
+    set nets [lmap source [regexp -all -inline {net:\S+} $pair] {string range $source 4 end}]
+    set free {}
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      set to_macro 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set to_macro 1
+        }
+      }
+      if {!$to_macro} {
+        lappend free $name
+      }
+    }
+    if {[llength $free]} {
+      lappend moved {*}$free
+    } else {
+      lappend moved {*}$nets
+    }
+  }
+  set moved [lsort -unique $moved]
+  puts "repair round $round: [llength $pairs] violations, routing [join $moved { }] again"
+  foreach name $moved {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $drc_report -verbose 1 -first_nets $moved
+}
 global_connect
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 set hold [expr {min([sta::worst_slack -min -scene ff], [sta::worst_slack -min -scene ss])}]
