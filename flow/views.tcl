@@ -76,16 +76,15 @@ switch $step {
     set exact $views/logs/${design}_exact.lef
     file mkdir [file dirname $exact]
     write_abstract_lef -bloat_factor 0 $exact
-    file mkdir $views/planted
-
-    # Copy the abstract with every signal pin under an obstruction, a planted fault for the routing trial
-    exec python3 [file join [file dirname [info script]] .. scripts cover_abstract_pins.py] \
-      $views/$design.lef $views/planted/${design}_covered.lef >@ stdout
-
-    # Open the pins of the abstract itself
     exec python3 [file join [file dirname [info script]] .. scripts open_abstract_pins.py] \
       --tech $platform/lef/asap7_tech_1x_201209.lef --exact $exact $views/$design.lef >@ stdout
     file delete $exact
+
+    # Copy the opened abstract with every signal pin under an obstruction, a planted fault for the
+    # routing trial. The grown shapes of the first abstract covered frx's pins but left frx-south's open.
+    file mkdir $views/planted
+    exec python3 [file join [file dirname [info script]] .. scripts cover_abstract_pins.py] \
+      $views/$design.lef $views/planted/${design}_covered.lef >@ stdout
   }
 
   parasitics {
