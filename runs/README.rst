@@ -113,4 +113,8 @@ R21   global route     R20, strips beside hold RAMs blocked      not timed      
 R22   routed           R20, placement density 0.62               routed, before ECOs  +19.5          0     -16.2         0 over full capacity  0             15,831 um2     frx-south
 V2    routed           frx, 1c1964d, clean clone                 not timed            not timed      n/a   not timed     as R11                0             15,687 um2     frx-south
 R23   routed           1c1964d, port reference on wires          routed, before ECOs  +72.4          0     +6.0          0 over full capacity  3 (router)    15,846 um2     frx-south
+SO17  sign-off         R23, with --record                        sign-off             +79.6          0     +11.0         n/a                   0 judged      15,846 um2     frx-south
+V3    routed           frx, c391cc1, clean clone                 not timed            not timed      n/a   not timed     as R11                0             15,687 um2     frx-south
+R24   routed           a5c0aaf, router violations rerouted       routed, before ECOs  +72.4          0     +6.0          0 over full capacity  0             15,846 um2     frx-south
+V4    routed           frx, a5c0aaf, clean clone                 not timed            not timed      n/a   not timed     as R11                0             15,687 um2     frx-south
 ====  ===============  ========================================  ===================  =============  ====  ============  ====================  ============  =============  =======================================

@@ -122,3 +122,47 @@ R21 tested the cause directly: with the strips blocked, placement added 3,363 ce
 the logic between the stacks is where it serves its nets best, and the blockage was dropped. R22 packed
 the placement tighter, which ended 46 cells and 43.5 um2 below R20 but cost 30 ps of setup. Neither closes the gap of about 1,800 cells, so both goals stay open with R23's figures
 and the cause above. Setup figures are the flow's routed figures before the ECOs.
+
+Router violations after the shift ECO
+-------------------------------------
+
+R23's shift ECO left three violations of the router's own end-of-line rules on M4, between a logic net
+(``_061360_``, from an XNOR under the even hold RAM of group 2 to one east of its pin keep-out) and two
+read-data nets of that RAM, 0.1 um east of its pin edge::
+
+    [WARNING DRT-9910] 3 violations are left after 17 rounds; this call does not close the route.
+
+Sign-off's drc check on R23 passed (SO17), so the kit's rules see no error there. Another route of the
+whole design, again, with both nets first or with another seed, left the same three or moved them to the
+next read pins. Routing the logic net alone again, first and with its wire removed, left none. The shift
+ECO now does that for every violation its route leaves, keeping the wire of a net that reaches a RAM
+pin, for up to three rounds. R24, the same build with that stage, reports::
+
+    repair round 1: 3 violations, routing _061360_ again
+
+and an empty violation report. Its cells, area and timing are R23's, and its timing views differ from
+R23's only in the arcs that the one net touches.
+
+The flow against sign-off
+-------------------------
+
+``scripts/flow_timing.tcl`` times a routed layout in each mode and corner as the flow does, with the
+router's own extraction and the constraints as sign-off reads them. On R23 it gave these figures, and
+SO17, sign-off with ``--record`` on the same layout, gave these (``timing/MODE/CORNER`` of its report):
+
+==============  ===========  ===========  ===========  ===========  =========  =========
+Mode, corner    Setup, flow  Setup, SO17  Hold, flow   Hold, SO17   Setup gap  Hold gap
+==============  ===========  ===========  ===========  ===========  =========  =========
+func, SS        +72.4 ps     +79.6 ps     +31.9 ps     +30.2 ps     -7.2 ps    +1.7 ps
+func, FF        +273.2 ps    +293.0 ps    +10.4 ps     +11.0 ps     -19.8 ps   -0.6 ps
+shift, SS       +799.4 ps    +804.3 ps    +31.8 ps     +31.2 ps     -4.9 ps    +0.6 ps
+shift, FF       +897.9 ps    +900.0 ps    +15.0 ps     +12.3 ps     -2.1 ps    +2.7 ps
+==============  ===========  ===========  ===========  ===========  =========  =========
+
+The hold figures agree within 2.7 ps in every mode and corner, the scan ports' launch included. The
+worst hold is in func at FF, +11.0 ps by sign-off, and in shift at FF +12.3 ps, against ``frx``'s +4.7
+ps. Setup reads 2 to 20 ps worse in the flow. *Change CR1 in metal*, section The flow's setup against
+sign-off's, traced that gap on ``frx`` to the router's own extraction, which finds about 7% more
+capacitance than sign-off's, and to its timing of two inputs of one gate on one net as switching
+together. The largest gap, 19.8 ps in func at FF, lies on paths with more than 270 ps to spare and was
+not traced.
