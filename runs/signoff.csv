@@ -29,3 +29,18 @@ frx-cr1,std_cell_power_mw,75.5732
 frx-cr1,synth_cells,86894
 frx-cr1,timed_endpoints,78418
 frx-cr1,wire_length_um,1.6164e+06
+frx-south,bench_throughput_gbyte_per_s,128
+frx-south,cell_area_um2,15846.2
+frx-south,core_area_um2,61399.3
+frx-south,die_area_um2,63579.1
+frx-south,excepted_endpoints,1114
+frx-south,exceptions,21
+frx-south,hold_slack_ns,0.010976
+frx-south,max_delays_ns,1
+frx-south,period_ns,1
+frx-south,power_mw,244.64
+frx-south,setup_slack_ns,0.07959
+frx-south,std_cell_power_mw,77.0917
+frx-south,synth_cells,87206
+frx-south,timed_endpoints,78420
+frx-south,wire_length_um,1.75438e+06
