@@ -210,7 +210,7 @@ D2    A quarter turn of ``frx``'s pins puts lane 0 at the    minor     APB and s
 D3    With RAM edges on the 2.16 um grid and their halos,    minor     The cell bands are about 22, 55 and 12 um (22.68,   the trial placement's congestion (R18,
       the RAM bands take 126.64 um and leave 89.4 um of                54.08 and 12.6 um as built), and the south band     *frx-south*, section Trial floorplan)
       the 216 um core, not 91 um.                                      gives way first.
-D4    At an M5 strap pitch of 3.8 um the rail drop would     minor     The pitch stays at 2.7 um. Overflow is relieved by  sign-off's ir check on frx-south
-      pass 2%, since it grows with the square of the                   layer assignment or band sizes, and only a strap
-      distance between via stacks.                                     width may change, with the drop check run again.
+D4    At an M5 strap pitch of 3.8 um the rail drop would     minor     The pitch stays at 2.7 um. Overflow is relieved by  sign-off's ir check on frx-south: 1.47%
+      pass 2%, since it grows with the square of the                   layer assignment or band sizes, and only a strap    on VDD and 1.40% on VSS at 244.6 mW
+      distance between via stacks.                                     width may change, with the drop check run again.    (SO17)
 ====  =====================================================  ========  ==================================================  ==========================================

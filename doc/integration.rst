@@ -165,8 +165,9 @@ offset record                      ``doc/clock_offsets.rst``                 *Cl
 =================================  ========================================  ==================================================
 
 From release 1.2, the abstract, both timing models and the four constraint files of each release are
-also committed as generated files, under ``views/frx/`` for release 1.2 and ``views/frx-cr1/`` for
-release 1.2.1. ``make views`` writes the same files, with the generator line that names
+also committed as generated files, under ``views/frx/`` for release 1.2, ``views/frx-cr1/`` for
+release 1.2.1 and ``views/frx-south/`` for ``frx-south`` (``make south-views``, into
+``build/south/views/``). ``make views`` writes the same files, with the generator line that names
 ``flow/views.tcl``, and sign-off's rebuilt check compares each committed file with the one just built.
 Take the views of the release that you integrate from its folder, and the database, GDS, netlist and
 parasitics from a build of that release's commit.
@@ -177,8 +178,10 @@ one track pitch ahead of its inner end, so the last 0.05 um of the pin's own wir
 left bare. Approach each pin from outside the block, on its own layer. The routing trial places the
 block in a top with an 8.64 um margin, wires 16 pins of every edge (first, last, the densest run of six
 and pins between) to the die edge and routes them with OpenROAD's router. It fails on any pin without
-an access point or any violation left, and it fails on the abstract as first written, whose merged
-obstructions covered every pin.
+an access point or any violation left. It must also fail on a copy of the opened abstract with an
+obstruction over every signal pin, a planted fault. The abstract as first written covered ``frx``'s
+pins with its merged obstructions but left ``frx-south``'s reachable, so it no longer serves as the
+fault.
 
 The port budgets of the working constraints count from the mean clock arrival at the registers, which a
 helper of the sign-off installation computes. The standalone files carry that as a ``-reference_pin`` on

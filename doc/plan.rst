@@ -756,7 +756,11 @@ M5 pitch would save tracks but raise the rail drop with the square of the distan
 Every clock enters at the middle of the south edge, between lanes 7 and 8, and the test clock muxes and
 port buffers are fixed there as on ``frx``. The clock script builds the trees and the three scheduled
 offsets with ``frx``'s table and sizes them again at FF for the new distances. The trunk to the die
-centre is about 110 um and the ``deskew_rclk`` branch to the deskew row about 191 um.
+centre is about 110 um and the ``deskew_rclk`` branch to the deskew row about 191 um. The ``apb_clk``
+tree runs about 215 um to the APB registers by the west edge and comes out earlier once routed than the
+placement estimate says, so the clock script balances it 20 ps later than the latest tree at FF. In
+shift, where ``scan_clk`` drives all three trees, the skew would otherwise pass 80 ps. *Clock offsets of
+frx-south* gives the measured offsets and the slack on both sides of each.
 
 The 48 spare groups stand over the same control regions. The 16 scan chains are cut in horizontal
 strips, each running west along one half of its strip and back east along the other, so that both ends
