@@ -120,8 +120,9 @@ R23   R20, port reference on wires                                106,788   15,8
 
 R21 tested the cause directly: with the strips blocked, placement added 3,363 cells more than R20's, so
 the logic between the stacks is where it serves its nets best, and the blockage was dropped. R22 packed
-the placement tighter, which ended 46 cells and 43.5 um2 below R20 but cost 30 ps of setup. Neither closes the gap of about 1,800 cells, so both goals stay open with R23's figures
-and the cause above. Setup figures are the flow's routed figures before the ECOs.
+the placement tighter, which ended 46 cells and 43.5 um2 below R20 but cost 30 ps of setup. Neither
+closes the gap of about 1,800 cells, so both goals stay open with R23's figures and the cause above. A
+third trial is still to be made. Setup figures are the flow's routed figures before the ECOs.
 
 Router violations after the shift ECO
 -------------------------------------
@@ -142,6 +143,21 @@ pin, for up to three rounds. R24, the same build with that stage, reports::
 
 and an empty violation report. Its cells, area and timing are R23's, and its timing views differ from
 R23's only in the arcs that the one net touches.
+
+Sign-off
+--------
+
+SO17 ran sign-off with ``--record`` on R23 at ``-j 8`` and took 1 h 53 min. It ended::
+
+    SIGNOFF FAIL frx-south (not signed off): 27 passed; failed: routing; open: goals
+
+Every check but two passed, among them the patched bench with its 12 runs, coverage, mutants, gate-level
+simulation, equivalence, the crossings, LVS, the kit's DRC, the grid and IR drop (1.47% on VDD and 1.40%
+on VSS at 244.6 mW), every setup and hold check in both modes at SS and FF, and the clocks. The routing
+check failed on the router's three end-of-line violations described above, which R24 removes. The goals
+check is open on the two listed misses, and standard-cell power is 77.09 mW against 79.0 mW. SO16, an
+earlier run on R19, was stopped after 16 checks to free the machine for SO17. Its rebuilt check had
+failed because frx-south's views were not committed yet.
 
 The flow against sign-off
 -------------------------
