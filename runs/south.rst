@@ -19,11 +19,17 @@ gcell edges over the adjusted capacity, by 8,836 tracks, with no edge over the f
     [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 130% near
     (111.7, 158.5) um. With 192 tracks over 115% and 0 gcell edges short of free tracks
 
+.. image:: frx_south_placed.png
+   :width: 480
+
 .. image:: frx_south_congestion.png
    :width: 480
 
-The map shows the gcells over capacity of R18's placed global route over the RAMs (yellow one track
-over, red four or more). The hot spots are two. Vertical demand rises in the middle of the south band
+The first picture is the placement of R19, which differs from R18's only where the south and north
+pins moved (``make image-frx-south`` with ``IMAGE_FROM_DEF``). The cells fill the middle of the datapath
+band and the strips between the hold stacks and leave the west end of the datapath band and the corners
+of the south band nearly empty. The map shows the gcells over capacity of R18's placed global route over
+the RAMs (yellow one track over, red four or more, ``make congestion-map``). The hot spots are two. Vertical demand rises in the middle of the south band
 and through the deskew channels of lanes 7 to 10, where the lane crossbar meets the clock entry. In the
 hold region the worst spot is the gap between group 1's two RAMs at its pin edge, where wires cross the
 stack horizontally, and the channel of group 1 beside it. The datapath band itself is not the worst
