@@ -186,5 +186,9 @@ worst hold is in func at FF, +11.0 ps by sign-off, and in shift at FF +12.3 ps, 
 ps. Setup reads 2 to 20 ps worse in the flow. *Change CR1 in metal*, section The flow's setup against
 sign-off's, traced that gap on ``frx`` to the router's own extraction, which finds about 7% more
 capacitance than sign-off's, and to its timing of two inputs of one gate on one net as switching
-together. The largest gap, 19.8 ps in func at FF, lies on paths with more than 270 ps to spare and was
-not traced.
+together. The largest gap, 19.8 ps in func at FF, is on the output path of ``nak_seq[3]`` in both, with
+more than 270 ps to spare. Its data arrive 3.6 ps later in the flow (R24, the same path as R23), and its
+output budget counts from a reference clock 16.2 ps earlier: the flow takes
+``u_hold_buffer.g_stream[1].data[410]``, 192.2 ps of early clock with 18.4 ps of reconvergence credit,
+and sign-off takes ``u_hold_buffer.row_reserved[1]`` at 226.8 ps with none. Why the two time the
+reference's clock apart by that much was not traced.
