@@ -122,13 +122,22 @@ R20   R19, ``apb_clk`` balanced 20 ps later                       107,452   15,8
 R21   R20, soft blockages over the strips beside the hold stacks  stopped   stopped     stopped
 R22   R20, placement density 0.62 instead of 0.55                 107,406   15,830.7    +19.5
 R23   R20, port reference on wires                                106,788   15,846.2    +72.4
+R24   R23, router violations routed again                         106,788   15,846.2    +72.4
+R25   R24, placement density 0.62                                 105,572   15,787.5    +61.6
+R26   R24, placement density 0.68                                 stopped   stopped     -88.4
 ====  ==========================================================  ========  ==========  =========
 
 R21 tested the cause directly: with the strips blocked, placement added 3,363 cells more than R20's, so
 the logic between the stacks is where it serves its nets best, and the blockage was dropped. R22 packed
-the placement tighter, which ended 46 cells and 43.5 um2 below R20 but cost 30 ps of setup. Neither
-closes the gap of about 1,800 cells, so both goals stay open with R23's figures and the cause above. A
-third trial is still to be made. Setup figures are the flow's routed figures before the ECOs.
+the placement tighter, which ended 46 cells and 43.5 um2 below R20 but cost 30 ps of setup. R25 packed
+R24 the same way. With the port reference on wires the denser placement needed 367 fewer hold cells and
+361 fewer slew buffers, and R25 ended with 105,572 cells and 15,787.5 um2, inside the area goal and 572
+cells over the cell goal, at +61.6 ps of setup. R26 went on to 0.68, and its global routes crowded 19%
+of the die and missed setup by 88.4 ps, so the flow stopped it ahead of detailed routing. The cell goal
+therefore stays open, and the area goal with it while the flow keeps R24's density, which the committed
+views and the sign-off runs of this record come from. Adopting R25's density needs its views and a sign-
+off run of its own. Setup figures in the table are the flow's, before the ECOs, and R26's is its global
+routes' at the start of detailed routing.
 
 Router violations after the shift ECO
 -------------------------------------
