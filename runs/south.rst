@@ -25,18 +25,18 @@ gcell edges over the adjusted capacity, by 8,836 tracks, with no edge over the f
 .. image:: frx_south_congestion.png
    :width: 480
 
-The first picture is the placement of R19, which differs from R18's only where the south and north
-pins moved (``make image-frx-south`` with ``IMAGE_FROM_DEF``). The cells fill the middle of the datapath
-band and the strips between the hold stacks and leave the west end of the datapath band and the corners
-of the south band nearly empty. The map shows the gcells over capacity of R18's placed global route over
-the RAMs (yellow one track over, red four or more, ``make congestion-map``). The hot spots are two. Vertical demand rises in the middle of the south band
-and through the deskew channels of lanes 7 to 10, where the lane crossbar meets the clock entry. In the
-hold region the worst spot is the gap between group 1's two RAMs at its pin edge, where wires cross the
-stack horizontally, and the channel of group 1 beside it. The datapath band itself is not the worst
-place, so the floorplan was routed as it stands. Global routing ended with no edge over the full
-capacity and -20.7 ps of setup on its own estimate. R18 routed with no violation left after the ECOs, at
-+46.9 ps of setup and -6.9 ps of hold before the routed ECO, +5.6 ps after it and +14.9 ps in shift
-after the shift ECO.
+The first picture is the placement of R19, which differs from R18's only where the south and north pins
+moved (``make image-frx-south`` with ``IMAGE_FROM_DEF``). The cells fill the middle of the datapath band
+and the strips between the hold stacks and leave the west end of the datapath band and the corners of
+the south band nearly empty. The map shows the gcells over capacity of R18's placed global route over
+the RAMs (yellow one track over, red four or more, ``make congestion-map``). The hot spots are two.
+Vertical demand rises in the middle of the south band and through the deskew channels of lanes 7 to 10,
+where the lane crossbar meets the clock entry. In the hold region the worst spot is the gap between
+group 1's two RAMs at its pin edge, where wires cross the stack horizontally, and the channel of group 1
+beside it. The datapath band itself is not the worst place, so the floorplan was routed as it stands.
+Global routing ended with no edge over the full capacity and -20.7 ps of setup on its own estimate. R18
+routed with no violation left after the ECOs, at +46.9 ps of setup and -6.9 ps of hold before the routed
+ECO, +5.6 ps after it and +14.9 ps in shift after the shift ECO.
 
 Pins clear of the straps
 ------------------------
@@ -112,7 +112,8 @@ slew buffers, 2,485 stand between the hold stacks (y 100 to 220 um), against 382
 columns. The FEC correction and the post-FEC CRC, which ``frx`` keeps in its datapath column, spread
 up between the stacks on ``frx-south``, since the strips beside the stacks offer placement room that
 ``frx``'s narrow hold channel does not. Of the hold cells, 297 pad scan links within one clock leaf,
-against 34 on ``frx``, which is not explained yet.
+against 34 on ``frx``. R23, with the port reference on wires, padded 90, and the cause of the rest is
+not explained yet.
 
 ====  ==========================================================  ========  ==========  =========
 Run   Change                                                      Cells     um2         Setup ps
@@ -130,14 +131,14 @@ R26   R24, placement density 0.68                                 stopped   stop
 R21 tested the cause directly: with the strips blocked, placement added 3,363 cells more than R20's, so
 the logic between the stacks is where it serves its nets best, and the blockage was dropped. R22 packed
 the placement tighter, which ended 46 cells and 43.5 um2 below R20 but cost 30 ps of setup. R25 packed
-R24 the same way. With the port reference on wires the denser placement needed 367 fewer hold cells and
-361 fewer slew buffers, and R25 ended with 105,572 cells and 15,787.5 um2, inside the area goal and 572
-cells over the cell goal, at +61.6 ps of setup. R26 went on to 0.68, and its global routes crowded 19%
-of the die and missed setup by 88.4 ps, so the flow stopped it ahead of detailed routing. The cell goal
-therefore stays open, and the area goal with it while the flow keeps R24's density, which the committed
-views and the sign-off runs of this record come from. Adopting R25's density needs its views and a sign-
-off run of its own. Setup figures in the table are the flow's, before the ECOs, and R26's is its global
-routes' at the start of detailed routing.
+R24 the same way. Against R24, the denser placement needed 367 fewer hold cells and 361 fewer slew
+buffers, and R25 ended with 105,572 cells and 15,787.5 um2, inside the area goal and 572 cells over the
+cell goal, at +61.6 ps of setup. R26 went on to 0.68, and its global routes crowded 19% of the die and
+missed setup by 88.4 ps, so the flow stopped it ahead of detailed routing. The cell goal therefore stays
+open, and the area goal with it while the flow keeps R24's density, which the committed views and the
+sign-off runs of this record come from. Adopting R25's density needs its views and a sign-off run of its
+own. Setup figures in the table are the flow's, before the ECOs, and R26's is its global routes' at the
+start of detailed routing.
 
 Router violations after the shift ECO
 -------------------------------------
