@@ -191,9 +191,9 @@ shift, SS       +799.4 ps    +804.3 ps    +31.8 ps     +31.2 ps     -4.9 ps    +
 shift, FF       +897.9 ps    +900.0 ps    +15.0 ps     +12.3 ps     -2.1 ps    +2.7 ps
 ==============  ===========  ===========  ===========  ===========  =========  =========
 
-The hold figures agree within 2.7 ps in every mode and corner, the scan ports' launch included. The
-worst hold is in func at FF, +11.0 ps by sign-off, and in shift at FF +12.3 ps, against ``frx``'s +4.7
-ps. Setup reads 2 to 20 ps worse in the flow. *Change CR1 in metal*, section The flow's setup against
+The hold figures agree within 2.7 ps in every mode and corner. The worst hold is in func at FF, +11.0
+ps by sign-off, and in shift at FF +12.3 ps, against ``frx``'s +4.7 ps. Sign-off's five worst hold
+paths in shift at FF run from register to register, so no scan port is among them. Setup reads 2 to 20 ps worse in the flow. *Change CR1 in metal*, section The flow's setup against
 sign-off's, traced that gap on ``frx`` to the router's own extraction, which finds about 7% more
 capacitance than sign-off's, and to its timing of two inputs of one gate on one net as switching
 together. The largest gap, 19.8 ps in func at FF, is on the output path of ``nak_seq[3]`` in both, with
