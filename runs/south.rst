@@ -175,6 +175,14 @@ check is open on the two listed misses, and standard-cell power is 77.09 mW agai
 earlier run on R19, was stopped after 16 checks to free the machine for SO17. Its rebuilt check had
 failed because frx-south's views were not committed yet.
 
+SO18 is the same sign-off on R24, the build of the committed flow, also with ``--record``. When this
+record was written it had passed 22 checks, the routing check not yet among them: lock, rebuilt (R24's
+views as committed), size, structure, design, bench, placement, equivalence, coverage, crossings, LVS,
+rtl, grid, gate-level simulation, power, mutants, DRC, electrical, parasitics, slack, corners and
+macros, with the same setup and hold figures in every mode and corner as SO17. Its IR drop, clock,
+constraint, routing, goal and record checks had not ended, so it gave no verdict, and
+``runs/signoff.csv`` keeps SO17's figures of R23.
+
 The flow against sign-off
 -------------------------
 
