@@ -116,7 +116,7 @@ R23   routed           1c1964d, port reference on wires          routed, before 
 SO17  sign-off         R23, with --record                        sign-off             +79.6          0     +11.0         n/a                   0 judged      15,846 um2     frx-south
 V3    routed           frx, c391cc1, clean clone                 not timed            not timed      n/a   not timed     as R11                0             15,687 um2     frx-south
 R24   routed           a5c0aaf, router violations rerouted       routed, before ECOs  +72.4          0     +6.0          0 over full capacity  0             15,846 um2     frx-south
-SO18  sign-off         R24, with --record, not finished          sign-off             +79.6          0     +11.0         n/a                   0 judged      15,846 um2     frx-south
+SO18  sign-off         R24, with --record                        sign-off             +79.6          0     +11.0         n/a                   0 judged      15,846 um2     frx-south
 V4    routed           frx, a5c0aaf, clean clone                 not timed            not timed      n/a   not timed     as R11                0             15,687 um2     frx-south
 R25   routed           R24, placement density 0.62               routed, before ECOs  +61.6          0     +3.8          0 over full capacity  0             15,788 um2     frx-south
 R26   global route     R24, placement density 0.68               global route         -88.4          n/a   not timed     0 over full capacity  not run       not recorded   frx-south

@@ -40,7 +40,7 @@ frx-south,max_delays_ns,1
 frx-south,period_ns,1
 frx-south,power_mw,244.64
 frx-south,setup_slack_ns,0.07959
-frx-south,std_cell_power_mw,77.0917
+frx-south,std_cell_power_mw,77.0919
 frx-south,synth_cells,87206
 frx-south,timed_endpoints,78420
 frx-south,wire_length_um,1.75438e+06

@@ -175,13 +175,10 @@ check is open on the two listed misses, and standard-cell power is 77.09 mW agai
 earlier run on R19, was stopped after 16 checks to free the machine for SO17. Its rebuilt check had
 failed because frx-south's views were not committed yet.
 
-SO18 is the same sign-off on R24, the build of the committed flow, also with ``--record``. When this
-record was written it had passed 22 checks, the routing check not yet among them: lock, rebuilt (R24's
-views as committed), size, structure, design, bench, placement, equivalence, coverage, crossings, LVS,
-rtl, grid, gate-level simulation, power, mutants, DRC, electrical, parasitics, slack, corners and
-macros, with the same setup and hold figures in every mode and corner as SO17. Its IR drop, clock,
-constraint, routing, goal and record checks had not ended, so it gave no verdict, and
-``runs/signoff.csv`` keeps SO17's figures of R23.
+SO18 is the same sign-off on R24, the build of the committed flow, also with ``--record``. It took 1 h
+45 min and ended ``SIGNOFF OPEN frx-south (not signed off): 28 passed; open: goals``. The routing check
+passed on all 5 items, the drop was 1.47% on VDD and 1.40% on VSS, and every figure equals SO17's but
+the standard-cell power, 77.0919 against 77.0917 mW. ``runs/signoff.csv`` holds SO18's figures.
 
 The flow against sign-off
 -------------------------
