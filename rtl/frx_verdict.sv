@@ -715,8 +715,11 @@ module frx_verdict #(
 
   // NAK port: a due go-back NAK first, then the selective NAK nearest D. The
   // choice is registered a cycle ahead to keep the window search off the port
-  // register. The row being sent is left out of the next choice, and a choice
-  // that lost its pending bit meanwhile is skipped.
+  // register. Only the row sent in this cycle, sent_row, is left out of the
+  // next choice, so a choice that waits behind a go-back NAK stays chosen, and
+  // a choice that lost its pending bit meanwhile is skipped. The mask takes
+  // sent_row without its pending test, since a choice that is not pending
+  // masks nothing in nak_pending; next_choice_in_step checks this.
   logic [63:0] nak_choice;
   logic [5:0]  nak_row;
   logic [5:0]  nak_offset;
@@ -727,7 +730,7 @@ module frx_verdict #(
     if (!rst_n) begin
       nak_choice <= '0;
     end else begin
-      nak_choice <= first_from(nak_pending & ~nak_choice, below_low);
+      nak_choice <= first_from(nak_pending & ~(goback_due ? '0 : nak_choice), below_low);
     end
   end
 
@@ -895,6 +898,14 @@ module frx_verdict #(
   endproperty
 
   assert property (below_high_in_step);
+
+  // The next NAK choice leaves out exactly the row that the port sends
+  property next_choice_in_step;
+    @(posedge clk) disable iff (!rst_n)
+      (nak_pending & ~(goback_due ? '0 : nak_choice)) == (nak_pending & ~sent_row);
+  endproperty
+
+  assert property (next_choice_in_step);
 
   // The reserved range matches its arithmetic definition
   logic [6:0] reserve_count;
