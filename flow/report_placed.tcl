@@ -75,11 +75,12 @@ report_design_area > $reports/placed_area.rpt
 check_setup -verbose > $reports/placed_check_setup.rpt
 set check [open $reports/placed_check_setup.rpt]
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} [read $check] -> unconstrained
+# The timer words a count of one in the singular: "There is 1 unconstrained endpoint."
+regexp {There (?:is|are) (\d+) unconstrained endpoints?} [read $check] -> unconstrained
 close $check
 foreach query $unmatched {
   puts "matches nothing: $query"
 }
 if {[llength $unmatched] || $unconstrained} {
-  error "[llength $unmatched] constraint queries match nothing, $unconstrained endpoints are unconstrained"
+  error "[llength $unmatched] constraint queries match nothing, $unconstrained unconstrained endpoints"
 }
