@@ -50,6 +50,9 @@ Port timing counts from the mean clock arrival at the block's registers. The PIP
 before the next ``core_clk`` edge outside the block. The APB inputs and outputs have 4 ns each, as
 do the scan ports in mode shift. Inputs are driven by a BUFx4 and every output sees 5 fF.
 
+From the first ``core_clk`` edge after ``core_rst_n`` is asserted, ``arb_valid`` and ``nak_valid``
+are 0. At that edge ``arb_data`` may take the half that was due.
+
 PIPE receive
 ------------
 
@@ -87,7 +90,7 @@ delivered again later, even half first. The block guarantees the following.
 * Halves read from the hold buffer arrive as an even half and its odd half in consecutive cycles.
 
 In a cycle with ``arb_valid`` 0, ``arb_data`` either keeps its value or is zero, so no half that is
-held back ever shows on the port. ``arb_valid`` is 0 while ``core_rst_n`` is asserted.
+held back ever shows on the port. The one exception is the core reset's first edge, given under Ports.
 
 NAK port
 --------
@@ -99,12 +102,25 @@ flag set, between new flits. It answers a go-back NAK by resending from ``nak_se
 continuing with new flits. A NAK may name the sequence number that follows the last one sent, when
 an unreadable flit arrived in DIRECT. The transmitter then sends that flit normally.
 
+When no other NAK waits, the selective NAK that a verdict calls for is on the port three cycles after
+that flit's verdict slot, in c11 of its deskew read with two FEC stages. The delay of a go-back NAK is
+free.
+
 A NAK can repeat. The same row is NAKed again when its replay arrives unreadable and after each
-timeout of NAK_TIMEOUT ``core_clk`` cycles. While the block drops flits, its go-back NAK is sent again
-when an unreadable flit arrives and after each timeout. With NAK_TIMEOUT 0 the timer is off, so no
-NAK is repeated for want of an answer, and only an unreadable replay or an unreadable flit while
-dropping repeats one. You can then leave the retry to the replay timer of the transmit link layer.
-``nak_valid`` is 0 while ``core_rst_n`` is asserted.
+timeout of NAK_TIMEOUT ``core_clk`` cycles. While the block drops flits, its go-back NAK for X is sent
+again after each timeout while row X mod 64 is free. A flit whose header is untrusted, because
+neither CRC of its even half passed, repeats a NAK too. While a row is RESERVED, the selective NAK of
+the oldest reserved row is sent again. With none reserved while dropping, the go-back NAK for X is
+sent again if row X mod 64 is free. Otherwise nothing is sent, and the read of row D then frees row X
+and sends the go-back NAK. A NAK that falls due again before it is sent is sent once. With
+NAK_TIMEOUT 0 the timer is off, so no NAK is repeated for want of an answer, and only an unreadable
+replay or an untrusted flit repeats one. You can then leave the retry to the replay timer of the
+transmit link layer.
+
+The transmitter must never send a flit 512 or more past the oldest flit not yet delivered, so keep
+at most 511 flits unacknowledged. Such a flit is discarded as an old duplicate with no NAK, and a
+realignment in traffic loses up to SKP_INTERVAL flits, so a larger window leaves the recovery to the
+transmitter's replay timer.
 
 APB port
 --------
@@ -129,7 +145,9 @@ Address  Name               Access  Clock     Reset        Fields
 0x00C    LANE_MAP_HI        RW      apb_clk   0xFEDC_BA98  logical lanes 8 to 15
 0x010    SKP_INTERVAL       RW      apb_clk   256          [11:0] flits between SKP ordered sets; below 16 stores 16
 0x014    NAK_TIMEOUT        RW      apb_clk   2048         [15:0] ``core_clk`` cycles before an unanswered NAK
-                                                           repeats; 0 turns the timer off (CR1, release 1.2.1)
+                                                           repeats; 0 turns the timer off (CR1, release 1.2.1).
+                                                           The same NAK is never sent in two consecutive
+                                                           cycles, so 1 acts as 2.
 0x018    STATUS             RO      core_clk  0            [0] ALIGNED, [1] QUEUED, [2] DROPPING, [14:8] hold-buffer
                                                            rows valid or reserved
 0x020    RAW_CRC_FAIL       RW0     core_clk  0            even halves whose raw CRC failed
@@ -146,7 +164,8 @@ RW0 registers are cleared by any write. Counters stop at 0xFFFF_FFFF. Unused bit
 
 A write to CTRL, LANE_MAP_LO, LANE_MAP_HI, SKP_INTERVAL or NAK_TIMEOUT completes at once. The block
 then carries the whole configuration to ``core_clk``. A second configuration write waits, with
-``apb_pready`` 0, while the first is still being carried. A change of the lane map, REVERSE or
+``apb_pready`` 0, while the first is still being carried. While ``core_rst_n`` is seen asserted,
+configuration writes complete at once and are carried when the core leaves reset. A change of the lane map, REVERSE or
 SKP_INTERVAL, or a write of 1 to REALIGN, starts a realignment, and the new map and interval apply
 from it. NAK_TIMEOUT applies as soon as the handshake has carried it to ``core_clk``, also to the NAKs
 already sent. A write of 0 stops their repeats, and a write of N while the timer is off repeats them
@@ -182,6 +201,8 @@ A lane-map write during traffic                      The write starts a realignm
                                                      are NAKed when the next flit shows the gap.
 A kill and data in one cycle                         Never happens: a kill is an item of its own with zero data.
 A go-back NAK and a selective NAK due together       The go-back NAK goes first, the selective NAK in a later cycle.
+A withheld flit's verdict and a hold-buffer read of  The read goes first, and the verdict is judged against D after
+row D in one cycle                                   it.
 Two resets released in different cycles              Each side waits for the other through the flush handshake, so
                                                      the order is free.
 ===================================================  ==============================================================

@@ -48,9 +48,11 @@ rx_rst_n        20 ns       Clears the lane map pipeline and every write pointer
                             deskew read side. Flits in flight in the core are finished normally. Flits
                             lost at the input are recovered by NAK once traffic returns.
 core_rst_n      20 ns       Clears the whole core: pipeline valid bits, hold buffer rows, sequence
-                            state, NAK state and counters. ``arb_valid`` and ``nak_valid`` are 0 while it
-                            is asserted. ``rx_pclk`` sees it and holds every lane in search with its
-                            write pointer at 0. After release the core starts a realignment.
+                            state, NAK state and counters. From the first ``core_clk`` edge after
+                            ``core_rst_n`` is asserted, ``arb_valid`` and ``nak_valid`` are 0. At that
+                            edge ``arb_data`` may take the half that was due. ``rx_pclk`` sees it and
+                            holds every lane in search with its write pointer at 0. After release the
+                            core starts a realignment.
 apb_rst_n       50 ns       Returns the APB registers to their reset values. The block then carries the
                             reset configuration to ``core_clk`` once, which realigns the lanes if the lane
                             map, reversal or SKP interval changed. ``apb_pready`` is 0 while it is asserted.
@@ -156,11 +158,12 @@ when
 * a lane-map, reversal or SKP interval change or a REALIGN request arrives from the registers, or
 * ``rx_rst_n`` or ``core_rst_n`` is asserted.
 
-A flush is a four-phase handshake between the read and write sides. The read side raises its
-request and clears its pointer. The write side returns every lane to search with a write count of
-zero, captures the lane map and SKP interval, and acknowledges. Both then drop their signals. Each
-flush counts one realignment. Lane-map and reversal writes therefore take effect only through a
-realignment. Flits lost in a flush are recovered by the sequence rules below.
+A flush is a four-phase handshake between the read and write sides. The read side raises its request
+and clears its pointer. The write side returns every lane to search with a write count of zero,
+captures the lane map and SKP interval, and acknowledges. Both then drop their signals. Each flush
+counts one realignment. The realignment that a core reset starts is not counted. Lane-map and
+reversal writes therefore take effect only through a realignment. Flits lost in a flush are
+recovered by the sequence rules below.
 
 The lane-to-lane skew, including any difference in SKP ordered set length, must stay below 16 words,
 which the 24-cycle window covers with the synchronizer delay.
@@ -274,20 +277,29 @@ row RESERVED and no flits being dropped, the block therefore pauses the deskew r
 new flit starts while the buffer empties.
 
 A pause starts only when at most one complete flit waits in the deskew FIFOs, that is when the lane
-with the fewest unread words holds at most two. It then holds until the block is DIRECT again or a
-lane reaches 40 unread words. A pause that ends at 40 words does not start again until the FIFOs are
-back at one waiting flit, which the SKP ordered sets bring about while reads run at full rate. A
-change out of QUEUED, a RESERVED row or dropping ends a pause at once. Starting from nearly empty
-FIFOs, one pause can remove about 19 flits of backlog, so a pause that starts too late, after the
-FIFOs have grown during a long replay, would end at 40 words again and again without reaching DIRECT.
+with the fewest unread words holds at most two. Reads stop from the cycle after these conditions are
+met, and flits already read go on through the pipeline. The pause then holds until the block is
+DIRECT again or a lane reaches 40 unread words. A pause that ends at 40 words does not start again
+until the FIFOs are back at one waiting flit, which the SKP ordered sets bring about while reads run
+at full rate. A change out of QUEUED, a RESERVED row or dropping ends a pause at once. Starting from
+nearly empty FIFOs, one pause can remove about 19 flits of backlog, so a pause that starts too late,
+after the FIFOs have grown during a long replay, would end at 40 words again and again without
+reaching DIRECT.
+
+Under sustained traffic QUEUED can therefore last thousands of cycles. After a pause that ends at 40
+words, only the SKP ordered sets shrink the FIFOs, so DIRECT returns within about 40 / (words per SKP
+ordered set) SKP intervals. With five-word sets at the reset interval of 256 flits, that is about
+4,000 ``core_clk`` cycles.
 
 Sequence numbers and NAKs
 -------------------------
 
 A withheld flit is classified at its verdict.
 
-* An untrusted flit is discarded. If a row is RESERVED, the NAK of the oldest reserved row is sent
-  again. Otherwise, if H - D is below 64, row H is reserved with a NAK and H advances, which NAKs the
+* An untrusted flit is discarded. If a row is RESERVED, the selective NAK of the oldest reserved row
+  is sent again. Otherwise, while dropping, the go-back NAK for X is sent again if row X mod 64 is
+  free, and else nothing is sent, since the read of row D then frees row X and sends the go-back NAK.
+  Otherwise, if H - D is below 64, row H is reserved with a NAK and H advances, which NAKs the
   expected flit. Otherwise every row is VALID, and the flit is taken as flit H, which does not fit: the
   block starts dropping with X = H, as below.
 * A trusted flit is placed by its distance d = seq - D.
@@ -303,7 +315,8 @@ A withheld flit is classified at its verdict.
     X = D + 64.
 
 While dropping, the block sends a go-back NAK for X each time row X mod 64 becomes free, and again
-at each timeout, so the transmitter resends X and what follows once they fit. Flits older than X
+at each timeout while row X mod 64 is free, so the transmitter resends X and what follows once they
+fit. Flits older than X
 that fit are still accepted. Flit X itself is stored and ends the dropping, and a go-back NAK still
 due at that moment is not sent.
 
