@@ -101,9 +101,9 @@ switch $step {
     set mode $::env(VIEWS_MODE)
     read_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
     set sdc_file $views/${design}_${mode}_$corner.sdc
-    set keep_reference [expr {[info exists ::env(VIEWS_KEEP_REFERENCE)] && $::env(VIEWS_KEEP_REFERENCE)}]
-    if {$keep_reference} {
-      # Leave the reference where it is, a planted fault for the read-back
+    set plant_reference [expr {[info exists ::env(VIEWS_GATED_REFERENCE)] && $::env(VIEWS_GATED_REFERENCE)}]
+    if {$plant_reference} {
+      # Put the reference below a clock gate, a planted fault for the read-back
       file mkdir $views/planted
       set sdc_file $views/planted/${design}_${mode}_${corner}_gated_reference.sdc
     }
@@ -112,6 +112,7 @@ switch $step {
 
     # Move a port budget's reference off a gated register. OpenSTA passes no clock edge through a clock
     # gate whose test enable is held at 1, so in shift such a reference would leave every port untimed.
+    # The planted fault moves it the other way, to the gated register of nearest arrival.
     set input [open $sdc_file]
     set text [read $input]
     close $input
@@ -120,12 +121,12 @@ switch $step {
     foreach reference [lsort -unique $names] {
       regexp {\{([^\}]+)\}} $reference -> name
       set pin [get_pins $name]
-      if {$keep_reference || $mode ne "shift" || ![behind_clock_gate [sta::sta_to_db_pin $pin]]} continue
+      if {$mode ne "shift" || [behind_clock_gate [sta::sta_to_db_pin $pin]] == $plant_reference} continue
       set clock [get_name [lindex [get_property $pin clocks] 0]]
       set target [rising_arrival $pin]
       set best ""
       foreach candidate [register_clock_pins $clock] {
-        if {[behind_clock_gate [sta::sta_to_db_pin $candidate]]} continue
+        if {[behind_clock_gate [sta::sta_to_db_pin $candidate]] != $plant_reference} continue
         set distance [expr {abs([rising_arrival $candidate] - $target)}]
         if {$best eq "" || $distance < $best_distance} {
           set best $candidate
@@ -133,11 +134,11 @@ switch $step {
         }
       }
       if {$best eq ""} {
-        error "no register of $clock outside the clock gates to take the reference from $name"
+        error "no register of $clock on the other side of the clock gates to take the reference from $name"
       }
       lappend replaced $reference "-reference_pin \[get_pins \{[get_full_name $best]\}\]"
-      puts [format "reference %s is below a clock gate, moved to %s, %.1f ps away" $name \
-        [get_full_name $best] $best_distance]
+      puts [format "reference %s moved %s the clock gates to %s, %.1f ps away" $name \
+        [expr {$plant_reference ? "below" : "out of"}] [get_full_name $best] $best_distance]
     }
     set output [open $sdc_file w]
     puts -nonewline $output [string map $replaced $text]
