@@ -22,7 +22,7 @@ DESIGN_FILES := $(wildcard rtl/*.sv)
 endif
 RTL_FILES := $(filter-out rtl/ram_models/%,$(DESIGN_FILES))
 
-.PHONY: congestion-map own-checks global-route ff-arcs eco eq-cr1-fault cr1-netlist cr1-image cr1-timing cr1-faults cr1-views cr1-synth eq-cr1 all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
+.PHONY: congestion-map own-checks global-route ff-arcs cr1-synth placed-fault all synth synth-units synth-counts eq eq-flow floorplan place model bench mutants bench-mutants early \
   check-floorplan check-spares image route clocks scan-shift xprop unit ci signoff views hold-share cell-breakdown path-classes clean FORCE
 all: synth
 
@@ -33,6 +33,9 @@ define content_stamp
 	@{ sha256sum $2; echo '$3'; } > $1.new
 	@if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; echo "inputs changed: $1"; fi
 endef
+
+# Patched copies of the sources, which the sign-off configurations name as their designs
+include eco/sources.mk
 
 # Synthesis of the block; FEC_STAGES=N and SYNTH_NAME=NAME give a trial beside the main netlist
 FEC_STAGES ?=
@@ -155,6 +158,18 @@ $(FLOW_DIR)/4_3_place.v: $(FLOW_DIR)/4_3_place.odb
 
 place: $(FLOW_DIR)/reports/placed_summary.txt $(FLOW_DIR)/reports/placed_congestion.rpt
 
+# The placed timing step on constraints that leave exactly nak_valid unconstrained, a planted fault
+PLACED_FAULT_DIR := $(FLOW_DIR)/planted
+
+placed-fault: $(FLOW_DIR)/4_3_place.odb
+	@echo "==> placed timing step with one unconstrained output, a planted fault"
+	@mkdir -p $(PLACED_FAULT_DIR)
+	@if ( export SDC_FILE=tests/cases/placed_one_unconstrained.sdc REPORTS_DIR=$(PLACED_FAULT_DIR); \
+	  $(call router,flow/report_placed.tcl,$(PLACED_FAULT_DIR)/report_placed.log) ) > /dev/null 2>&1; then \
+	  echo "the placed timing step passed a planted fault, see $(PLACED_FAULT_DIR)/report_placed.log"; exit 1; fi
+	@grep -h -o 'constraint queries match nothing, 1 unconstrained endpoints' $(PLACED_FAULT_DIR)/report_placed.log
+	@grep -h -A 2 'unconstrained endpoint' $(PLACED_FAULT_DIR)/placed_check_setup.rpt
+
 # Equivalence of the flow's last netlist with the RTL; scan outputs are compared in no mode, scan_en is held low
 FLOW_NETLIST ?= $(FLOW_DIR)/4_3_place.v
 EQ_FLOW := $(BUILD)/eq/flow
@@ -179,26 +194,28 @@ eq-flow: $(EQ_FLOW)/passed
 PLACED_DEF ?= $(FLOW_DIR)/4_3_place.def
 
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
-# The ECO's level, with the same options
+# The other levels, with the same options
 SIGNOFF_CR1 = $(subst $(CONFIG),signoff/frx_cr1.toml,$(SIGNOFF))
 SIGNOFF_SOUTH = $(subst $(CONFIG),signoff/frx_south.toml,$(SIGNOFF))
+# The level's design description, which another level's run names
+LEVEL_DESIGN ?= $(FRX_DIR)/design.json
 
-bench:
+bench: $(LEVEL_DESIGN)
 	@echo "==> bench"
 	$(SIGNOFF) --only lock,design,bench
 
-mutants:
+mutants: $(LEVEL_DESIGN)
 	@echo "==> mutants"
 	$(SIGNOFF) --only mutants
 
 # Bench and mutants in one run, for CI
-bench-mutants:
+bench-mutants: $(LEVEL_DESIGN)
 	@echo "==> bench, coverage and mutants"
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 EARLY_DIR ?= $(BUILD)/signoff-early
 
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(LEVEL_DESIGN)
 	@echo "==> early sign-off on $(PLACED_DEF)"
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
@@ -270,9 +287,10 @@ own-checks: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v
 	done; \
 	exit $$status
 
-# frx is signed off beside the project's own scripts, the ECO and frx-south's layout, then frx-cr1 and
-# frx-south one after the other, since two sign-offs at once came within 3 GB of the machine's 47 GB
-signoff: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v
+# frx is signed off beside the project's own scripts and the layouts of frx-cr1 and frx-south, then
+# frx-cr1 and frx-south one after the other, since two sign-offs at once came within 3 GB of the
+# machine's 47 GB
+signoff: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v $(LEVEL_DESIGN)
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
 	echo "==> hand-off views, which sign-off compares with the committed ones"; \
@@ -282,26 +300,16 @@ signoff: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "==> reset X-propagation test"; \
 	$(SIM_ENV) scripts/xprop.sh || status=1; \
-	echo "==> release 1.2.1: ECO CR1 on the final database, patched sources and their synthesis"; \
-	cr1=ok; $(MAKE) --no-print-directory eco cr1 cr1-synth cr1-netlist || { status=1; cr1=failed; }; \
-	echo "==> hand-off views of release 1.2.1"; \
-	$(MAKE) --no-print-directory cr1-views || status=1; \
-	$(MAKE) --no-print-directory eq-cr1 eq-cr1-fault cr1-timing cr1-faults || status=1; \
-	echo "==> spare groups of the ECO's layout, the patch's spares used"; \
-	python3 scripts/spare_report.py --def $(ECO_DIR)/6_final.def --used eco/cr1_patch.tsv \
-	  --report $(OWN_DIR)/spares_cr1.txt || status=1; \
-	echo "==> hold-buffer share, SLVT share and utilization of the ECO's layout"; \
-	python3 scripts/cell_shares.py --def $(ECO_DIR)/6_final.def --flow $(FLOW_DIR) || status=1; \
-	echo "==> clock offset record of the ECO's layout"; \
-	{ OFFSET_RECORD_DB=$(ECO_DIR)/6_final.odb OFFSET_RECORD=$(OWN_DIR)/clock_offsets_cr1.rst RECORD_PREVIOUS=doc/clock_offsets.rst \
-	  $(call measure,scripts/offset_record.tcl,$(OWN_DIR)/offset_record_cr1.log); } || status=1; \
-	echo "==> release 1.3: frx-south's layout, hand-off views and own checks in $(SOUTH_DIR)"; \
+	echo "==> frx-cr1's layout, hand-off views and own checks in $(CR1_DIR)"; \
+	cr1=ok; $(CR1_MAKE) route || { status=1; cr1=failed; }; \
+	$(CR1_MAKE) views own-checks || status=1; \
+	echo "==> frx-south's layout, hand-off views and own checks in $(SOUTH_DIR)"; \
 	south=ok; $(SOUTH_MAKE) route || { status=1; south=failed; }; \
 	$(SOUTH_MAKE) views own-checks || status=1; \
 	echo "==> sign-off of frx, waiting"; \
 	wait $$frx || status=1; cat $(OWN_DIR)/signoff_frx.log; \
 	if [ $$cr1 = ok ]; then echo "==> sign-off of frx-cr1"; $(SIGNOFF_CR1) || status=1; \
-	else echo "sign-off of frx-cr1: not run, the ECO failed"; status=1; fi; \
+	else echo "sign-off of frx-cr1: not run, its layout failed"; status=1; fi; \
 	if [ $$south = ok ]; then echo "==> sign-off of frx-south"; $(SIGNOFF_SOUTH) || status=1; \
 	else echo "sign-off of frx-south: not run, its layout failed"; status=1; fi; \
 	exit $$status
@@ -414,97 +422,10 @@ views: $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.def $(VIEWS_FROM)/6_final
 	@$(call read_views_fails,$(VIEWS_ENV) READ_VIEWS=block VIEWS_CORNER=ss VIEWS_LEF=tests/cases/views_truncated.lef,$(VIEWS_DIR)/logs/read_truncated.log,abstract)
 	@echo "==> read-back of constraints left unresolved, a planted fault"
 	@$(call read_views_fails,$(VIEWS_ENV) READ_VIEWS=constraints VIEWS_CORNER=ss VIEWS_MODE=func VIEWS_SDC=tests/cases/views_unresolved.sdc,$(VIEWS_DIR)/logs/read_unresolved.log,constraints tests/cases/views_unresolved.sdc do not stand alone)
-	@echo "==> read-back of shift constraints with the reference left below a clock gate, a planted fault"
-	@$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_CORNER=ss VIEWS_MODE=shift VIEWS_KEEP_REFERENCE=1 \
+	@echo "==> read-back of shift constraints with the reference put below a clock gate, a planted fault"
+	@$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_CORNER=ss VIEWS_MODE=shift VIEWS_GATED_REFERENCE=1 \
 	  $(call router,flow/views.tcl,$(VIEWS_DIR)/logs/constraints_gated_reference.log)
 	@$(call read_views_fails,$(VIEWS_ENV) READ_VIEWS=constraints VIEWS_CORNER=ss VIEWS_MODE=shift VIEWS_SDC=$(GATED_REFERENCE_SDC),$(VIEWS_DIR)/logs/read_gated_reference.log,constraints $(GATED_REFERENCE_SDC): reference register without a rising clock edge)
-
-# Patched copy of the sources for change CR1
-include eco/cr1.mk
-
-# Metal-only ECO of change CR1 on the final database of release 1.2. It starts only from a database whose
-# DEF has release 1.2's digest, built at THREADS=4 (8 gave the same). Only the patch nets are routed,
-# every other net held, and the wires of all other nets are compared with the start's.
-ECO_DIR := $(BUILD)/eco/cr1
-RELEASE_1_2_DEF_SHA256 := fae54565751f6c61a04e059ebc104ace550d357e0bbcf65f7a216b23dc11ce9c
-ECO_TOP_LAYER ?= M4
-ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_PATCH=eco/cr1_patch.tsv ECO_TOP_LAYER=$(ECO_TOP_LAYER)
-
-# $(call release_digest,DEF): fail unless DEF is release 1.2's final DEF
-release_digest = digest=$$(sha256sum < $1 | cut -d' ' -f1); if [ "$$digest" != "$(RELEASE_1_2_DEF_SHA256)" ]; then \
-  echo "$1 has digest $$digest, not release 1.2's $(RELEASE_1_2_DEF_SHA256)"; exit 1; fi; \
-  echo "$1 is release 1.2's final DEF, digest $$digest"
-
-$(ECO_DIR)/inputs.sha: $(FLOW_DIR)/6_final.def FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/6_final.def eco/cr1_patch.tsv flow/eco_cr1.tcl scripts/eco_def.py $(FLOW_COMMON),$(THREADS) $(ECO_TOP_LAYER))
-
-$(ECO_DIR)/6_final.def: $(ECO_DIR)/inputs.sha
-	@echo "==> ECO CR1: start database"
-	@$(call release_digest,$(FLOW_DIR)/6_final.def)
-	@mkdir -p $(ECO_DIR)/logs
-	@echo "==> ECO CR1: reconnect the spares"
-	@$(ECO_ENV) ECO_STEP=patch $(call router,flow/eco_cr1.tcl,$(ECO_DIR)/logs/patch.log)
-	@grep -E ' -> |^new net|^patched' $(ECO_DIR)/logs/patch.log
-	@echo "==> ECO CR1: hold every other net"
-	python3 scripts/eco_def.py hold $(ECO_DIR)/patched.def $(ECO_DIR)/held.def --nets $(ECO_DIR)/patch_nets.txt
-	@echo "==> ECO CR1: route the patch nets"
-	@$(ECO_ENV) ECO_STEP=route $(call router,flow/eco_cr1.tcl,$(ECO_DIR)/logs/route.log)
-	@echo "==> ECO CR1: splice their routes into the patched DEF"
-	python3 scripts/eco_def.py splice $(ECO_DIR)/patched.def $(ECO_DIR)/routed.def $@.new --nets $(ECO_DIR)/patch_nets.txt
-	python3 scripts/eco_def.py compare $(FLOW_DIR)/6_final.def $@.new --report $(ECO_DIR)/wires.rpt \
-	  --expect-nets $(ECO_DIR)/patch_nets.txt
-	@mv -f $@.new $@
-	@echo "==> ECO CR1: database, netlist, parasitics and GDS"
-	@$(ECO_ENV) ECO_STEP=final $(call router,flow/eco_cr1.tcl,$(ECO_DIR)/logs/final.log)
-
-$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def ;
-
-eco: $(ECO_DIR)/6_final.def
-
-# Clock arrival of every sink and the touched paths before and after the ECO, in both modes at SS and FF,
-# then the same comparison with one sink planted 5 ps late, which must fail
-ECO_TIMING := $(ECO_DIR)/timing
-
-cr1-timing: $(ECO_DIR)/6_final.def
-	@mkdir -p $(ECO_TIMING)
-	@for mode in func shift; do for side in before after; do \
-	  echo "==> clock arrivals and touched paths $$side the ECO, mode $$mode"; \
-	  database=$(FLOW_DIR)/6_final.odb; [ $$side = after ] && database=$(ECO_DIR)/6_final.odb; \
-	  ECO_TIMING_DB=$$database ECO_TIMING_MODE=$$mode ECO_TIMING_OUT=$(ECO_TIMING)/$${side}_$$mode \
-	    ECO_TIMING_NETS=$(ECO_DIR)/path_nets.txt $(call measure,scripts/eco_timing.tcl,$(ECO_TIMING)/$${side}_$$mode.log) \
-	    | grep -E '^(hold to|clock arrivals|touched)'; \
-	done; done
-	python3 scripts/eco_report.py $(ECO_TIMING) --report $(ECO_TIMING)/report.txt
-	@echo "==> the same comparison with one sink planted 5 ps late, a planted fault"
-	@rm -rf $(ECO_TIMING)/planted && mkdir -p $(ECO_TIMING)/planted && cp $(ECO_TIMING)/*.tsv $(ECO_TIMING)/planted/
-	@awk -F'\t' -v OFS='\t' 'NR == 1 {$$3 = $$3 + 5} {print}' $(ECO_TIMING)/after_func.arrivals.tsv \
-	  > $(ECO_TIMING)/planted/after_func.arrivals.tsv
-	python3 scripts/eco_report.py $(ECO_TIMING)/planted --expect-fail > $(ECO_TIMING)/planted/report.txt
-	@grep -E '^(FAIL|PASS)' $(ECO_TIMING)/planted/report.txt
-
-# The ECO stage's own checks on planted faults: a start that is not release 1.2's final DEF, and a patch
-# that moves the output of a cell that is no spare
-cr1-faults: $(FLOW_DIR)/6_final.odb $(ECO_DIR)/6_final.def
-	@echo "==> ECO start check on the routed DEF before fill, a planted fault"
-	@if ( $(call release_digest,$(FLOW_DIR)/5_6_eco_shift.def) ); then \
-	  echo "the start check passed a DEF that is not release 1.2's"; exit 1; fi
-	@echo "==> ECO patch step on a patch that moves an output of a cell that is no spare, a planted fault"
-	@mkdir -p $(ECO_DIR)/planted/logs
-	@if ( ECO_DIR=$(ECO_DIR)/planted ECO_PATCH=tests/cases/cr1_patch_bad.tsv ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_STEP=patch \
-	  $(call router,flow/eco_cr1.tcl,$(ECO_DIR)/planted/logs/patch.log) ) > /dev/null 2>&1; then \
-	  echo "the patch step passed a planted fault, see $(ECO_DIR)/planted/logs/patch.log"; exit 1; fi
-	@grep -h -o 'patch moves the output [^ ]* of a cell that is no spare' $(ECO_DIR)/planted/logs/patch.log
-	@echo "==> wire comparison that allows no net to change, a planted fault"
-	@: > $(ECO_DIR)/planted/no_nets.txt
-	@if python3 scripts/eco_def.py compare $(FLOW_DIR)/6_final.def $(ECO_DIR)/6_final.def \
-	  --expect-nets $(ECO_DIR)/planted/no_nets.txt > $(ECO_DIR)/planted/compare.txt; then \
-	  echo "the wire comparison passed a planted fault"; exit 1; fi
-	@grep -h '^FAIL' $(ECO_DIR)/planted/compare.txt
-	@echo "==> spare report with the patch's used cells on release 1.2's DEF, which lacks the patch, a planted fault"
-	@if python3 scripts/spare_report.py --def $(FLOW_DIR)/6_final.def --used eco/cr1_patch.tsv \
-	  --report $(ECO_DIR)/planted/spares.txt > $(ECO_DIR)/planted/spares.log; then \
-	  echo "the spare report passed a planted fault"; exit 1; fi
-	@grep -h -m 3 'does not show' $(ECO_DIR)/planted/spares.log
 
 # Picture of each level's final layout for runs/, outside CI. The labels are convert options placed in
 # pixels of the halved picture, so each outline has its own. IMAGE_FROM_DEF and IMAGE_OUT give another DEF
@@ -516,7 +437,7 @@ IMAGE_DEF_frx = $(FLOW_DIR)/6_final.def
 IMAGE_OUT_frx = runs/frx_layout.png
 IMAGE_LABELS_frx = -annotate +24+316 '< clock entry' -annotate +26+40 'lane 15' -annotate +26+596 'lane 0'
 
-IMAGE_DEF_frx-cr1 = $(ECO_DIR)/6_final.def
+IMAGE_DEF_frx-cr1 = $(CR1_DIR)/flow/6_final.def
 IMAGE_OUT_frx-cr1 = runs/frx_cr1_layout.png
 IMAGE_LABELS_frx-cr1 = $(IMAGE_LABELS_frx)
 
@@ -553,19 +474,7 @@ congestion-map: $(FLOW_DIR)/reports/placed_congestion.rpt
 	@mkdir -p $(dir $(CONGESTION_MAP))
 	python3 scripts/congestion_map.py --def $(FLOW_DIR)/4_3_place.def --report $< --png $(CONGESTION_MAP)
 
-# Picture of the patch region for runs/: the patch nets' wires alone over the cells
-cr1-image: $(ECO_DIR)/6_final.def
-	@mkdir -p $(IMAGE_DIR)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DIR)/6_final.def IMAGE_NETS=$(ECO_DIR)/patch_nets.txt \
-	  IMAGE_PNG=$(IMAGE_DIR)/eco_cr1.png IMAGE_RESOLUTION=0.05 $(OPENROAD) -no_splash -exit scripts/eco_picture.tcl \
-	  > $(IMAGE_DIR)/eco_cr1.log 2>&1
-	convert $(IMAGE_DIR)/eco_cr1.png -resize 60% -colors 64 runs/eco_cr1.png
-
-# Hand-off views of the ECO's database, built and read back as for release 1.2
-cr1-views: $(ECO_DIR)/6_final.def
-	@$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views
-
-# Synthesis of the patched copy: the netlist that the ECO's layout must equal
+# Synthesis of the patched copy, which frx-cr1 and frx-south lay out
 CR1_RTL_FILES = $(addprefix $(CR1_SRC)/,$(RTL_FILES))
 CR1_SYNTH_DIR := $(CR1_DIR)/synth
 
@@ -577,49 +486,6 @@ $(CR1_SYNTH_DIR)/$(TOP).v: $(CR1_SYNTH_DIR)/inputs.sha
 	@$(call synthesize,$(TOP),$(FUNC_SDC),$(CR1_SYNTH_DIR),$(CR1_RTL_FILES),,)
 
 cr1-synth: $(CR1_SYNTH_DIR)/$(TOP).v
-
-# The synthesized netlist of release 1.2 with CR1's cone edited in, which the ECO's layout must equal. A
-# new synthesis of the patched RTL serves to derive the cone, but it rebuilds the flat FEC trees in
-# another form, which sign-off's register-by-register equivalence then leaves undecided.
-CR1_NETLIST := $(CR1_DIR)/netlist/$(TOP).v
-
-$(CR1_NETLIST): $(SYNTH_NETLIST) scripts/cr1_netlist.py
-	@mkdir -p $(@D)
-	python3 scripts/cr1_netlist.py $(SYNTH_NETLIST) $@ --expiry _157074_ --substitution _152186_/B2
-
-# Equivalence of that netlist with the patched RTL
-EQ_CR1 := $(BUILD)/eq/cr1
-
-$(EQ_CR1)/inputs.sha: $(CR1_NETLIST) $(CR1_DIR)/design.json FORCE
-	$(call content_stamp,$@,$(CR1_NETLIST) $(CR1_RTL_FILES) tools/equivalence.yaml,$(CLOCKS))
-
-$(EQ_CR1)/passed: $(EQ_CR1)/inputs.sha
-	@echo "==> equivalence of the synthesized netlist with CR1 in it and the patched RTL"
-	@rm -rf $(@D)/in $@
-	@mkdir -p $(@D)/in
-	@$(call reference,$(TOP),$(@D)/in/ref.v,$(CR1_RTL_FILES),,)
-	@cp $(CR1_NETLIST) $(@D)/in/net.v
-	@cp -r $(SYNTH_DIR)/stages $(@D)/in/st
-	@$(call equivalence_job,$(@D),$(TOP),$(call commas,$(CLOCKS)),)
-	@$(call equivalence,$(@D))
-	@touch $@
-
-eq-cr1: $(EQ_CR1)/passed
-
-# The same equivalence on a netlist whose substitution input is tied high, a planted fault
-EQ_CR1_FAULT := $(BUILD)/eq/cr1_fault
-
-eq-cr1-fault: $(EQ_CR1)/passed
-	@echo "==> equivalence with the substitution input tied high, a planted fault"
-	@rm -rf $(EQ_CR1_FAULT) && mkdir -p $(EQ_CR1_FAULT)/in
-	@python3 scripts/cr1_netlist.py $(SYNTH_NETLIST) $(EQ_CR1_FAULT)/in/net.v --expiry _157074_ --substitution _152186_/B2 --tie 1
-	@cp $(EQ_CR1)/in/ref.v* $(EQ_CR1_FAULT)/in/ && cp -r $(SYNTH_DIR)/stages $(EQ_CR1_FAULT)/in/st
-	@$(call equivalence_job,$(EQ_CR1_FAULT),$(TOP),$(call commas,$(CLOCKS)),)
-	@if ( $(call equivalence,$(EQ_CR1_FAULT)) ) > $(EQ_CR1_FAULT)/verdict.txt 2>&1; then \
-	  echo "equivalence passed a planted fault"; exit 1; fi
-	@echo "equivalence failed on the planted fault, as it must:"; cat $(EQ_CR1_FAULT)/verdict.txt
-
-cr1-netlist: $(CR1_NETLIST)
 
 # The XOR and XNOR arcs at FF on the routed build, with the libraries read as the flow reads them (SS
 # first), as sign-off and the views read them (FF alone) and in the other order, then a run without
@@ -665,10 +531,21 @@ path-classes: $(MEASURED_FLOW)/6_final.odb
 	@$(MEASURE_ENV) PATH_CLASS_TABLE=$(OWN_DIR)/path_classes.rst \
 	  $(call measure,scripts/path_classes.tcl,$(OWN_DIR)/path_classes.log)
 
-# Derivative frx-south: the patched sources synthesized afresh (cr1-synth), laid out on their own outline
-# with the PHY on the south edge. Any target of this file runs for it as south-TARGET, in build/south.
+# frx-cr1: the patched sources synthesized afresh (cr1-synth), laid out on frx's outline with frx's
+# settings. Any target of this file runs for it as cr1-TARGET, in build/cr1.
+CR1_MAKE = $(MAKE) --no-print-directory CONFIG=signoff/frx_cr1.toml SIGNOFF='$(SIGNOFF_CR1)' LEVEL_SETTINGS=flow/cr1.mk \
+  LEVEL_DESIGN=$(CR1_DIR)/design.json FLOW_NETLIST_IN=$(CR1_SYNTH_DIR)/$(TOP).v FLOW_DIR=$(CR1_DIR)/flow \
+  OWN_DIR=$(CR1_DIR)/own SCAN_DIR=$(CR1_DIR)/scan EARLY_DIR=$(CR1_DIR)/signoff-early VIEWS_DIR=$(CR1_DIR)/views \
+  VIEWS_FROM=$(CR1_DIR)/flow OFFSET_RECORD_FILE=doc/clock_offsets_cr1.rst OFFSET_RECORD_TITLE='Clock offsets of frx-cr1'
+
+cr1-%: cr1 FORCE
+	@$(CR1_MAKE) $*
+
+# Derivative frx-south: the same patched sources, laid out on their own outline with the PHY on the south
+# edge. Any target of this file runs for it as south-TARGET, in build/south.
 SOUTH_DIR := $(BUILD)/south
 SOUTH_MAKE = $(MAKE) --no-print-directory CONFIG=signoff/frx_south.toml SIGNOFF='$(SIGNOFF_SOUTH)' LEVEL_SETTINGS=flow/south.mk \
+  LEVEL_DESIGN=$(CR1_DIR)/design.json \
   FLOW_NETLIST_IN=$(CR1_SYNTH_DIR)/$(TOP).v FLOW_DIR=$(SOUTH_DIR)/flow OWN_DIR=$(SOUTH_DIR)/own \
   SCAN_DIR=$(SOUTH_DIR)/scan EARLY_DIR=$(SOUTH_DIR)/signoff-early VIEWS_DIR=$(SOUTH_DIR)/views \
   VIEWS_FROM=$(SOUTH_DIR)/flow OFFSET_RECORD_FILE=doc/clock_offsets_south.rst OFFSET_RECORD_TITLE='Clock offsets of frx-south'
@@ -681,15 +558,15 @@ model:
 	model/run.sh
 
 # Continuous integration: bench and mutants run beside the layout steps, each on its own threads. Every step
-# runs; a layout step after a failed placement of its level is counted as failed. The patched copy of the
-# sources is made first, since both the patched bench and frx-south's synthesis read it.
-CI_LAYOUT_STEPS := place eq-flow early check-floorplan check-spares scan-shift xprop unit \
+# runs; a layout step after a failed placement of its level is counted as failed. The patched copies of the
+# sources are made first, since the benches, the early sign-offs and frx-south's synthesis read them.
+CI_LAYOUT_STEPS := place placed-fault eq-flow early check-floorplan check-spares scan-shift xprop unit \
   south-place south-early south-check-floorplan
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory cr1
-	@echo "==> ci step bench-mutants and the same for the patched copy of CR1, beside the layout, logs in $(BUILD)/ci/"
+	@$(MAKE) --no-print-directory sources
+	@echo "==> ci step bench-mutants and the same for frx-cr1's copy, beside the layout, logs in $(BUILD)/ci/"
 	@$(MAKE) --no-print-directory bench-mutants > $(BUILD)/ci/bench-mutants.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory cr1-bench > $(BUILD)/ci/cr1-bench.log 2>&1 & patched=$$!; \
 	passed=0; failed=0; layout=ok; south=ok; \

@@ -1,5 +1,6 @@
+# The sources with the bench change of the NAK order test, in the build folder (make sources)
 include = "signoff/frx.limits.toml"
-design = "design.json"
+design = "build/frx/design.json"
 
 [files]
 synth = "build/synth/frx/frx.v"
@@ -18,11 +19,11 @@ sdc = ["constraints/frx_shift.sdc"]
 # RAM macros of the kit, with the project's own simulation models
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["rtl/ram_models/fakeregfile_64x64.sv"]
+model = ["build/frx/src/rtl/ram_models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["rtl/ram_models/fakeram7_64x256.sv"]
+model = ["build/frx/src/rtl/ram_models/fakeram7_64x256.sv"]
 
 # Scan
 [[inserted]]
@@ -31,10 +32,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after the first global placement; scan_out is tied low in the RTL"
 
-# Reset sweeps, beyond the twelve runs that design.json holds
+# Reset sweeps, beyond the twelve runs that the design description holds
 [[extra_bench]]
 top = "frx_tb"
-files = ["tb/frx_tb_pkg.sv", "tb/frx_tb.sv"]
+files = ["build/frx/src/tb/frx_tb_pkg.sv", "build/frx/src/tb/frx_tb.sv"]
 plusargs = ["+test=reset_rx", "+test=reset_core", "+test=reset_both"]
 
 # Structure

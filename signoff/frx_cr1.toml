@@ -1,14 +1,13 @@
-# Release 1.2.1: change CR1 made in metal on release 1.2's spare cells. The sources are those of
-# release 1.2 patched by eco/cr1.patch in the build folder (make cr1), the layout is the ECO stage's.
+# frx with change CR1: the sources patched by the bench change of the NAK order test and by eco/cr1.patch
+# in the build folder (make cr1), synthesized afresh and laid out on frx's outline (make cr1-route)
 name = "frx-cr1"
 include = "signoff/frx.limits.toml"
 design = "build/cr1/design.json"
 
-# files.synth is release 1.2's synthesized netlist with CR1's cone edited in (make cr1-netlist)
 [files]
-synth = "build/cr1/netlist/frx.v"
-def = "build/eco/cr1/6_final.def"
-gds = "build/eco/cr1/6_final.gds"
+synth = "build/cr1/synth/frx.v"
+def = "build/cr1/flow/6_final.def"
+gds = "build/cr1/flow/6_final.gds"
 
 # Modes
 [[mode]]
@@ -18,15 +17,6 @@ sdc = ["constraints/frx_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/frx_shift.sdc"]
-
-# Metal-only: the start is release 1.2's final DEF, which the ECO stage checks by its digest. No spare
-# flip-flop is used, so the clock tree is held too. The patch nets are routed on M2 to M4, and of their
-# old wires only one reached M5, so V5, M6, V6 and M7 stay as they were.
-[frozen]
-start = "build/flow/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7"]
-reason = "change CR1 is made in metal and vias on release 1.2's spare cells; cells, places, pins, outline and clock tree stay those of release 1.2"
 
 # RAM macros of the kit, with the project's own simulation models
 [[macro]]
@@ -137,7 +127,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Release 1.1's goals, which stay those of releases 1.2 and 1.2.1
+# Release 1.1's goals, which stay those of every later release
 [[goal]]
 figure = "placed_cells"
 max = 105000
@@ -155,32 +145,15 @@ max = 79.0
 figure = "power_mw"
 max = 250.77
 
-# Metal only: no cell added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Hand-off views of release 1.2.1, committed as generated files of make cr1-views (flow/views.tcl)
+# Hand-off views, committed as generated files of make cr1-views (flow/views.tcl)
 [[rebuilt]]
 committed = "views/frx-cr1/frx.lef"
-built = "build/eco/cr1/views/frx.lef"
+built = "build/cr1/views/frx.lef"
 
 [[rebuilt]]
 committed = "views/frx-cr1/frx_*.lib"
-built = "build/eco/cr1/views/frx_*.lib"
+built = "build/cr1/views/frx_*.lib"
 
 [[rebuilt]]
 committed = "views/frx-cr1/frx_*.sdc"
-built = "build/eco/cr1/views/frx_*.sdc"
+built = "build/cr1/views/frx_*.sdc"

@@ -1,5 +1,5 @@
-# Release 1.3: the derivative frx-south, release 1.2.1's function synthesized afresh from the sources
-# patched by eco/cr1.patch (make cr1, make cr1-synth) and laid out with the PHY on the south edge
+# The derivative frx-south: frx-cr1's function, from the same patched sources and netlist (make cr1,
+# make cr1-synth), laid out with the PHY on the south edge
 name = "frx-south"
 include = "signoff/frx.limits.toml"
 design = "build/cr1/design.json"
