@@ -131,7 +131,9 @@ Spare cells and change CR1
 
 The plan for release 1.2 (spare cells) and release 1.2.1 (change CR1 in metal alone) was reviewed as a
 whole, and CR1 alone again by one reviewer with only the requirements and the plan, for mode changes
-and errors. Rows E are the first review's, rows K the second's.
+and errors. Rows E are the first review's, rows K the second's. From release 1.2.2 ``frx-cr1`` is laid
+out afresh from the patched sources, so rows E3 to E5, K5 and K6, which concern the metal change, hold
+for release 1.2.1 alone.
 
 ====  =====================================================  ========  ==================================================  ==========================================
 Row   Failing case                                           Severity  Fix                                                 Covered by

@@ -11,6 +11,9 @@ arrives, so the ARB/MUX still receives every flit once and in order.
 
 The block is one flat level named ``frx``, built in ASAP7 for 1.0 GHz. This document is its
 specification. The ports and registers are specified for verification in *Kenmare-FRX interface*.
+The level ``frx-cr1`` adds change CR1, with which NAK_TIMEOUT 0 turns the NAK timer off, and is laid
+out on ``frx``'s outline, pins, floorplan and clock entry. ``frx-south`` has the same function on
+another outline (Derivative frx-south).
 
 Clocks and modes
 ----------------
@@ -683,10 +686,8 @@ Derivative frx-south
 --------------------
 
 Release 1.3 adds the level ``frx-south`` for a second die of the memory expander, whose x16 PHY lies
-along the south die edge and whose ARB/MUX lies north of the block. Its function is release 1.2.1's:
-the sources patched by change CR1 are synthesized afresh, so CR1 is ordinary logic there. Only the
-outline, the pins, the floorplan and the clock entry differ from ``frx``, whose layout stays as
-released.
+along the south die edge and whose ARB/MUX lies north of the block. Its function and netlist are
+``frx-cr1``'s. Only the outline, the pins, the floorplan and the clock entry differ.
 
 Outline of frx-south
 ~~~~~~~~~~~~~~~~~~~~
