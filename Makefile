@@ -290,7 +290,7 @@ own-checks: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v
 # frx is signed off beside the project's own scripts and the layouts of frx-cr1 and frx-south, then
 # frx-cr1 and frx-south one after the other, since two sign-offs at once came within 3 GB of the
 # machine's 47 GB
-signoff: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v $(LEVEL_DESIGN)
+signoff: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v $(FRX_DIR)/design.json $(CR1_DIR)/design.json
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
 	echo "==> hand-off views, which sign-off compares with the committed ones"; \

@@ -13,24 +13,21 @@ CR1_SRC := $(CR1_DIR)/src
 CR1_PATCHES := eco/nak_order.patch eco/cr1.patch
 
 # $(call patched_copy,DIR,PATCHES): the sources in DIR/src with PATCHES applied in order, and their design
-# description DIR/design.json. The copy is made in a scratch folder and only renamed once every patch
-# applied, so a failed patch leaves no copy to reuse. Sign-off reads a design's paths from the project's
-# root, so every path into the copied folders gets the copy's folder in front.
+# description DIR/design.json, made together so that a new copy never stands without its description.
+# The copy is made in a scratch folder and only renamed once every patch applied, so a failed patch
+# leaves no copy to reuse. Sign-off reads a design's paths from the project's root, so every path into
+# the copied folders gets the copy's folder in front.
 define patched_copy
 $1/inputs.sha: FORCE
 	$$(call content_stamp,$$@,$$(PATCHED_INPUTS) $2,$$(PATCHED_TREES))
 
-$1/src/.patched: $1/inputs.sha
-	@echo "==> patched copy of the sources in $1/src"
+$1/design.json: $1/inputs.sha
+	@echo "==> patched copy of the sources in $1/src and its design description"
 	@rm -rf $1/src $1/src.new $1/design.json
 	@mkdir -p $1/src.new
 	@cp -a $$(PATCHED_TREES) design.json $1/src.new/
 	@for patch in $2; do echo "applying $$$$patch"; patch -p1 --no-backup-if-mismatch -d $1/src.new < $$$$patch || exit 1; done
 	@mv $1/src.new $1/src
-	@touch $$@
-
-$1/design.json: $1/src/.patched
-	@echo "==> design description of the patched copy in $$@"
 	@python3 -c 'import json, sys; \
 	  source, trees = sys.argv[1], sys.argv[2].split(); \
 	  move = lambda value: {key: move(item) for key, item in value.items()} if isinstance(value, dict) \
@@ -39,6 +36,9 @@ $1/design.json: $1/src/.patched
 	    else value; \
 	  json.dump(move(json.load(open(source + "/design.json"))), open(sys.argv[3], "w"), indent=2)' \
 	  $1/src '$$(PATCHED_TREES)' $$@
+	@touch $1/src/.patched
+
+$1/src/.patched: $1/design.json ;
 endef
 
 $(eval $(call patched_copy,$(FRX_DIR),$(FRX_PATCHES)))
