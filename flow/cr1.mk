@@ -7,6 +7,10 @@ export RESULTS_DIR ?= build/cr1/flow
 export REPORTS_DIR ?= build/cr1/flow/reports
 export LOG_DIR ?= build/cr1/flow/logs
 
+# Placement
+# frx's density of 0.55 left 105,036 cells, 36 over the goal, with 876 hold cells more than frx (R30)
+export PLACE_DENSITY ?= 0.62
+
 # Picture
 export IMAGE_DEF ?= build/cr1/flow/4_3_place.def
 export IMAGE_PNG ?= build/cr1/flow/frx_cr1_placed.png
