@@ -303,6 +303,8 @@ signoff: $(FLOW_DIR)/6_final.odb $(SCAN_DIR)/frx_routed.v $(FRX_DIR)/design.json
 	echo "==> frx-cr1's layout, hand-off views and own checks in $(CR1_DIR)"; \
 	cr1=ok; $(CR1_MAKE) route || { status=1; cr1=failed; }; \
 	$(CR1_MAKE) views own-checks || status=1; \
+	echo "==> floorplan and scan check of frx-cr1, which CI does not place"; \
+	$(CR1_MAKE) check-floorplan || status=1; \
 	echo "==> frx-south's layout, hand-off views and own checks in $(SOUTH_DIR)"; \
 	south=ok; $(SOUTH_MAKE) route || { status=1; south=failed; }; \
 	$(SOUTH_MAKE) views own-checks || status=1; \
