@@ -41,6 +41,8 @@ export PDN_PIN_LAYER ?= M9
 # Scan
 export SCAN_CHAINS ?= 16
 export SCAN_PORT_EDGE ?= south
+# End each chain on its strip's flop nearest the scan edge after the first (1), or as the strip's far half ends (0)
+export SCAN_END_NEAR_EDGE ?= 0
 export SYNC_FIRST_STAGE ?= _sync.stage[0]
 
 # Placement

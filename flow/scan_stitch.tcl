@@ -148,6 +148,17 @@ dict for {domain members} $flops {
     set up [lsort -real $away -index $depth [lrange $part 0 [expr {$middle - 1}]]]
     set down [lsort -real $back -index $depth [lrange $part $middle end]]
     set order [lmap item [concat $up $down] {lindex $item 0}]
+
+    # End the chain on the flop of its strip nearest the edge after its first one. A strip whose far
+    # half stays away from the edge would otherwise end the chain far from its port.
+    if {$::env(SCAN_END_NEAR_EDGE)} {
+      foreach item [lsort -real $away -index $depth $part] {
+        set inst [lindex $item 0]
+        if {$inst eq [lindex $order 0] || [crossing_receiver $inst]} continue
+        set order [concat [lsearch -all -inline -not -exact $order $inst] [list $inst]]
+        break
+      }
+    }
     set mean [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item $across}]] / [llength $part]}]
     lappend chains [list $mean $domain $order]
   }
