@@ -91,9 +91,10 @@ Clock offsets
 
 The deskew and hold-buffer RAMs are clocked early from branches of their own. *Clock offsets* records
 each offset as built and the slack on both sides of it. It is generated from the routed database by the
-offset record script of ``make signoff``, in mode func, and must not be edited by hand. Its RAM figures
-are estimates, because the RAMs have typical-only timing views. The offsets act only on paths inside
-the block, so the port budgets do not depend on them.
+offset record script of ``make signoff``, in mode func, and must not be edited by hand. ``frx-cr1`` and
+``frx-south`` have their own records, *Clock offsets of frx-cr1* and *Clock offsets of frx-south*.
+Their RAM figures are estimates, because the RAMs have typical-only timing views. The offsets act only
+on paths inside the block, so the port budgets do not depend on them.
 
 Resets
 ------
@@ -165,9 +166,10 @@ offset record                      ``doc/clock_offsets.rst``                 *Cl
 =================================  ========================================  ==================================================
 
 From release 1.2, the abstract, both timing models and the four constraint files of each release are
-also committed as generated files, under ``views/frx/`` for release 1.2, ``views/frx-cr1/`` for
-release 1.2.1 and ``views/frx-south/`` for ``frx-south`` (``make south-views``, into
-``build/south/views/``). ``make views`` writes the same files, with the generator line that names
+also committed as generated files, under ``views/frx/`` and ``views/frx-cr1/`` for release 1.2.2 and
+``views/frx-south/`` for ``frx-south`` (``make cr1-views`` and ``make south-views``, into
+``build/cr1/views/`` and ``build/south/views/``). The views of releases 1.2 and 1.2.1 are in the same
+folders at their commits. ``make views`` writes the same files, with the generator line that names
 ``flow/views.tcl``, and sign-off's rebuilt check compares each committed file with the one just built.
 Take the views of the release that you integrate from its folder, and the database, GDS, netlist and
 parasitics from a build of that release's commit.
