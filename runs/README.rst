@@ -120,4 +120,20 @@ SO18  sign-off         R24, with --record                        sign-off       
 V4    routed           frx, a5c0aaf, clean clone                 not timed            not timed      n/a   not timed     as R11                0             15,687 um2     frx-south
 R25   routed           R24, placement density 0.62               routed, before ECOs  +61.6          0     +3.8          0 over full capacity  0             15,788 um2     frx-south
 R26   global route     R24, placement density 0.68               global route         -88.4          n/a   not timed     0 over full capacity  not run       not recorded   frx-south
+R27   routed           frx, 7d3c535, NAK order fix               routed, before ECOs  +73.9          0     +5.6          0 over full capacity  0             15,645 um2     Release 1.2.2
+R28   routed           frx-south, 7d3c535                        routed, before ECOs  +61.3          0     +3.4          4 over full capacity  0             15,863 um2     Release 1.2.2
+R29   routed           frx-cr1 laid out afresh, density 0.55     routed, before ECOs  +75.3          0     -3.8          0 over full capacity  0             15,725 um2     Release 1.2.2
+R30   routed           d315834, clean clone, make signoff        routed, before ECOs  as R27 to R29  0     as R27-R29    as R27 to R29         0             as R27 to R29  Release 1.2.2
+SO19  sign-off         R30, frx, with --record                   sign-off             +85.9          0     +6.2          n/a                   0 judged      15,645 um2     Release 1.2.2
+SO20  sign-off         R30, frx-cr1, stopped after 9 checks      not timed            stopped        n/a   stopped       n/a                   not run       15,725 um2     Release 1.2.2
+SO21  sign-off         R30, frx-south, with --record             sign-off             +70.7          0     +8.1          n/a                   0 judged      15,863 um2     Release 1.2.2
+R31   routed           frx-cr1, density 0.62                     routed, before ECOs  +65.3          0     +2.7          0 over full capacity  0             15,520 um2     Release 1.2.2
+R32   routed           frx-cr1, density 0.59                     routed, before ECOs  +72.9          0     -1.4          0 over full capacity  0             15,641 um2     Release 1.2.2
+R33   routed           frx-cr1, 66bc2a8, as R31                  routed, before ECOs  +65.3          0     +2.7          0 over full capacity  0             15,520 um2     Release 1.2.2
+SO22  release          R30, frx, with --release                  sign-off             +85.9          0     +6.2          n/a                   0 judged      15,645 um2     Release 1.2.2
+SO23  sign-off         R33, frx-cr1, with --record               sign-off             +73.4          0     +11.8         n/a                   0 judged      15,520 um2     Release 1.2.2
+R34   routed           frx-cr1, chain ends near the edge         routed, before ECOs  +51.4          0     +6.3          0 over full capacity  0             15,652 um2     Release 1.2.2
+R35   routed           frx, ff86bd1's scripts                    not timed            as R30         0     as R30        as R30                0             15,645 um2     Release 1.2.2
+SO24  sign-off         R34, frx-cr1, with --record               sign-off             +64.2          0     +9.8          n/a                   0 judged      15,652 um2     Release 1.2.2
+SO25  release          R34, frx-cr1, with --release              sign-off             +64.2          0     +9.8          n/a                   0 judged      15,652 um2     Release 1.2.2
 ====  ===============  ========================================  ===================  =============  ====  ============  ====================  ============  =============  =======================================
