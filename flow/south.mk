@@ -30,6 +30,12 @@ export CTS_BALANCE_LEAD ?= apb_clk 20
 # Port budgets: reference register picked on each stage's wires, as sign-off picks it on its SPEF
 export PORT_REFERENCE_ON_WIRES ?= 1
 
+# Placement: denser than frx's, which packs the datapath that spreads between the hold stacks and needs
+# fewer slew buffers and hold cells; the global routes then keep their setup slack only without the last
+# gasp of setup repair (runs/, frx-south)
+export PLACE_DENSITY ?= 0.62
+export GRT_SKIP_LAST_GASP ?= 1
+
 # Picture
 export IMAGE_DEF ?= build/south/flow/4_3_place.def
 export IMAGE_PNG ?= build/south/flow/frx_south_placed.png

@@ -134,11 +134,52 @@ the placement tighter, which ended 46 cells and 43.5 um2 below R20 but cost 30 p
 R24 the same way. Against R24, the denser placement needed 367 fewer hold cells and 361 fewer slew
 buffers, and R25 ended with 105,572 cells and 15,787.5 um2, inside the area goal and 572 cells over the
 cell goal, at +61.6 ps of setup. R26 went on to 0.68, and its global routes crowded 19% of the die and
-missed setup by 88.4 ps, so the flow stopped it ahead of detailed routing. The cell goal therefore stays
-open, and the area goal with it while the flow keeps R24's density, which the committed views and the
-sign-off runs of this record come from. Adopting R25's density needs its views and a sign-off run of its
-own. Setup figures in the table are the flow's, before the ECOs, and R26's is its global routes' at the
+missed setup by 88.4 ps, so the flow stopped it ahead of detailed routing. The cell goal therefore stayed
+open, and the area goal with it while the flow kept R24's density, which SO17 and SO18 judged.
+Setup figures in the table are the flow's, before the ECOs, and R26's is its global routes' at the
 start of detailed routing.
+
+On the netlist with the NAK order fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R30, the first build of the fixed netlist at R24's settings, ended with 106,260 cells and 15,863.0 um2
+(SO21). Against ``frx``'s R30 on the same RTL, ``scripts/cell_breakdown.py`` gives it 2,145 more slew
+and load buffers (6,944 against 4,799) and 1,481 more hold cells (4,840 against 3,359). Of its hold
+cells, 1,531 came at global route, against 287 on ``frx``, and 1,166 of those pad the D pins of the hold
+buffer's stream registers ``u_hold_buffer.g_stream[*].data``, where each stage feeds the next through
+no logic and each stage has a clock gate of its own. The slew buffers sit on the same long nets as in
+R19: the FEC correction's ``crc_data``, the deskew read data and the lane input registers, whose loads
+spread up between the hold stacks.
+
+Three builds of the whole flow at four threads, each in a clean clone with R30's synthesized netlist,
+tried a denser placement again and the last step of the setup repair on the global routes. That step,
+the last gasp, closes near misses; ``repair_timing -skip_last_gasp`` leaves it out.
+
+====  ====================================================  =========  ==========  =================
+Run   Change                                                Cells      um2         Setup, hold ps
+====  ====================================================  =========  ==========  =================
+R36   R30, last gasp on the global routes left out          106,260    15,863.0    +61.3, +7.0
+R37   R30, placement density 0.62                           stopped    stopped     -56.5 on the
+                                                                                   global routes
+R38   R37, last gasp on the global routes left out          104,941    15,763.9    +69.3, +7.6
+====  ====================================================  =========  ==========  =================
+
+R36 built R30's layout cell for cell: at 0.55 the setup repair on the global routes met without its
+last gasp. R37 packed the placement as R25 did, and its placement added 603 fewer buffers than R30's
+(7,507 against 8,110). The setup repair on its global routes met with +17.1 ps, but after the changed
+nets were routed again the worst setup read -44.3 ps, and -56.5 ps on 17 endpoints once shift hold was
+repaired, past the floor of -50 ps at which the route stage stops. R38 is R37 with the last gasp left
+out. Its builds up to the clock tree equal R37's, its setup repair on the global routes changed about
+1,100 cells differently, and the global routes then read +0.8 ps. After detailed routing and the ECOs it
+ended with 104,941 cells and 15,763.9 um2, inside both goals, at +69.3 ps of setup and +7.6 ps of hold
+in the flow's timing. Against R30 it holds 5,491 slew and load buffers (1,453 fewer) and 3,496 hold
+cells (1,344 fewer, 895 of them from global route). Why the last gasp's moves cost R37 its slack once
+the nets are routed again is not shown: the runs show only that without them the routes keep it.
+
+``flow/south.mk`` now sets the density of 0.62 and leaves the last gasp out (``GRT_SKIP_LAST_GASP``,
+off for ``frx`` and ``frx-cr1``). R38 built the committed scripts twice with the same final DEF
+(SHA-256 ``c81fb0fe…``). The cell goal is met by 59 cells, a margin that any change of the flow or
+the netlist can take.
 
 Router violations after the shift ECO
 -------------------------------------
