@@ -139,4 +139,5 @@ SO25  release          R34, frx-cr1, with --release              sign-off       
 R36   routed           frx-south, R30, no last gasp at grt       routed, before ECOs  +61.3          0     +3.4          4 over full capacity   0             15,863 um2     frx-south
 R37   global route     frx-south, R30, density 0.62              global route         -56.5          n/a   not timed     10 over full capacity  not run       not recorded   frx-south
 R38   routed           frx-south, R37, no last gasp at grt       routed, before ECOs  +69.3          0     -13.6         10 over full capacity  0             15,764 um2     frx-south
+SO26  sign-off         R38, frx-south, with --record             sign-off             +79.1          0     +8.6          n/a                    0 judged      15,764 um2     frx-south
 ====  ===============  ========================================  ===================  =============  ====  ============  =====================  ============  =============  =======================================

@@ -248,3 +248,32 @@ output budget counts from a reference clock 16.2 ps earlier: the flow takes
 ``u_hold_buffer.g_stream[1].data[410]``, 192.2 ps of early clock with 18.4 ps of reconvergence credit,
 and sign-off takes ``u_hold_buffer.row_reserved[1]`` at 226.8 ps with none. Why the two time the
 reference's clock apart by that much was not traced.
+
+On R38, the layout inside release 1.1's goals, the same script and SO26 (sign-off with ``--record``)
+gave:
+
+==============  ===========  ===========  ===========  ===========  =========  =========
+Mode, corner    Setup, flow  Setup, SO26  Hold, flow   Hold, SO26   Setup gap  Hold gap
+==============  ===========  ===========  ===========  ===========  =========  =========
+func, SS        +69.3 ps     +79.1 ps     +30.2 ps     +31.6 ps     -9.8 ps    -1.4 ps
+func, FF        +265.8 ps    +282.4 ps    +7.6 ps      +8.6 ps      -16.6 ps   -1.0 ps
+shift, SS       +737.2 ps    +742.9 ps    +38.0 ps     +37.4 ps     -5.7 ps    +0.6 ps
+shift, FF       +873.7 ps    +876.0 ps    +15.0 ps     +9.8 ps      -2.3 ps    +5.2 ps
+==============  ===========  ===========  ===========  ===========  =========  =========
+
+The gap of 5.2 ps on hold in shift at FF is new. Sign-off's worst path there runs from
+``g_lane[5].u_lane_write.error_toggle`` to the first stage of its synchronizer,
+``u_deskew_read.u_error_toggle_sync.stage[0][5]``, a crossing in func that shares ``scan_clk`` in shift.
+The flow's figure is the shift ECO's aim of 15 ps; which path the flow times there and why it reads
+that path 5.2 ps better was not traced.
+
+SO26 ran ``signoff run signoff/frx_south.toml -j 8 --record`` on R38 in 53 min and ended::
+
+    SIGNOFF FAIL frx-south (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, levels, faults, record
+
+The goals check met all six goals, among them 104,941 placed cells against 105,000 and 15,763.9 um2
+against 15,830, and failed its two other items only because their rows in ``signoff/pending`` had
+nothing left to excuse (``nothing fails under the pending row ...: remove the row``). The rows are
+removed. Every other check passed, with +79.1 ps of setup, +8.6 ps of hold in func and +9.8 ps in shift
+at FF, 243.88 mW with 76.26 mW of standard cells, and 1.47% drop on VDD and 1.40% on VSS.
+``runs/signoff.csv`` holds SO26's figures.
