@@ -140,4 +140,5 @@ R36   routed           frx-south, R30, no last gasp at grt       routed, before 
 R37   global route     frx-south, R30, density 0.62              global route         -56.5          n/a   not timed     10 over full capacity  not run       not recorded   frx-south
 R38   routed           frx-south, R37, no last gasp at grt       routed, before ECOs  +69.3          0     -13.6         10 over full capacity  0             15,764 um2     frx-south
 SO26  sign-off         R38, frx-south, with --record             sign-off             +79.1          0     +8.6          n/a                    0 judged      15,764 um2     frx-south
+SO27  sign-off, some   R38, frx-south, goals and what they read  not timed            not timed      n/a   not timed     n/a                    not run       15,764 um2     frx-south
 ====  ===============  ========================================  ===================  =============  ====  ============  =====================  ============  =============  =======================================

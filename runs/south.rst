@@ -277,3 +277,7 @@ nothing left to excuse (``nothing fails under the pending row ...: remove the ro
 removed. Every other check passed, with +79.1 ps of setup, +8.6 ps of hold in func and +9.8 ps in shift
 at FF, 243.88 mW with 76.26 mW of standard cells, and 1.47% drop on VDD and 1.40% on VSS.
 ``runs/signoff.csv`` holds SO26's figures.
+
+SO27 ran ``signoff run signoff/frx_south.toml -j 4 --only placement,power,bench,goals`` on R38 with the
+rows removed, the checks that the goals read, and ended ``SIGNOFF PARTIAL frx-south (not signed off):
+4 passed`` with ``goals 6 of 6 items passed``.
