@@ -82,9 +82,6 @@ export CTS_BALANCE_LEAD ?=
 export PORT_BUF_CELL ?= BUFx3_ASAP7_75t_L
 export SETUP_SLACK_MARGIN ?= 10
 export HOLD_SLACK_MARGIN ?= 10
-# Leave out the last gasp of setup repair on the global routes (1), its moves that close near misses; frx
-# keeps it (0)
-export GRT_SKIP_LAST_GASP ?= 0
 # Pick the port budgets' reference register with the stage's wires in (1), or ahead of them as frx does (0)
 export PORT_REFERENCE_ON_WIRES ?= 0
 # Hold repair takes the delay cells, which give more delay for their area than buffers

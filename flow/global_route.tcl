@@ -14,8 +14,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/grt_congestion.rpt -ver
 # at SS and hold at both corners
 estimate_parasitics -global_routing
 repair_design -case_ports
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  {*}[expr {$::env(GRT_SKIP_LAST_GASP) ? {-skip_last_gasp} : {}}]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)

@@ -22,6 +22,8 @@ export PIN_STRAP_TRACKS ?= 0.24 0.312 2.7
 
 # Scan
 export SCAN_PORT_EDGE ?= east
+# At density 0.62, chain 6's strip ends 114 um behind its flop nearest the east edge (R38)
+export SCAN_END_NEAR_EDGE ?= 1
 
 # Clock tree: apb_clk's tree, which runs 215 um to the west edge, came out 16 ps earlier routed than
 # placed while core_clk's came out 13 ps later (R19), so it is balanced 20 ps later at FF
@@ -31,10 +33,8 @@ export CTS_BALANCE_LEAD ?= apb_clk 20
 export PORT_REFERENCE_ON_WIRES ?= 1
 
 # Placement: denser than frx's, which packs the datapath that spreads between the hold stacks and needs
-# fewer slew buffers and hold cells; the global routes then keep their setup slack only without the last
-# gasp of setup repair (runs/, frx-south)
+# fewer slew buffers and hold cells (runs/, frx-south)
 export PLACE_DENSITY ?= 0.62
-export GRT_SKIP_LAST_GASP ?= 1
 
 # Picture
 export IMAGE_DEF ?= build/south/flow/4_3_place.def

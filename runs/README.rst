@@ -141,4 +141,8 @@ R37   global route     frx-south, R30, density 0.62              global route   
 R38   routed           frx-south, R37, no last gasp at grt       routed, before ECOs  +69.3          0     -13.6         10 over full capacity  0             15,764 um2     frx-south
 SO26  sign-off         R38, frx-south, with --record             sign-off             +79.1          0     +8.6          n/a                    0 judged      15,764 um2     frx-south
 SO27  sign-off, some   R38, frx-south, goals and what they read  not timed            not timed      n/a   not timed     n/a                    not run       15,764 um2     frx-south
+R39   global route     frx-south, R38, chains end near the edge  global route         -60.7          n/a   not timed     10 over full capacity  not run       not recorded   frx-south
+R40   routed           frx-south, R37, chains end near the edge  routed, before ECOs  +44.2          0     -1.6          19 over full capacity  0             15,709 um2     frx-south
+R41   routed           frx-south, R39, route floor -80 ps        routed, before ECOs  +36.0          0     -1.1          19 over full capacity  0             not recorded   frx-south
+R42   routed           frx-south, R40 with committed scripts     routed, before ECOs  +44.2          0     -1.6          19 over full capacity  0             15,709 um2     frx-south
 ====  ===============  ========================================  ===================  =============  ====  ============  =====================  ============  =============  =======================================

@@ -151,7 +151,7 @@ no logic and each stage has a clock gate of its own. The slew buffers sit on the
 R19: the FEC correction's ``crc_data``, the deskew read data and the lane input registers, whose loads
 spread up between the hold stacks.
 
-Three builds of the whole flow at four threads, each in a clean clone with R30's synthesized netlist,
+Seven builds of the whole flow at four threads, each in a clean clone with R30's synthesized netlist,
 tried a denser placement again and the last step of the setup repair on the global routes. That step,
 the last gasp, closes near misses; ``repair_timing -skip_last_gasp`` leaves it out.
 
@@ -162,6 +162,11 @@ R36   R30, last gasp on the global routes left out          106,260    15,863.0 
 R37   R30, placement density 0.62                           stopped    stopped     -56.5 on the
                                                                                    global routes
 R38   R37, last gasp on the global routes left out          104,941    15,763.9    +69.3, +7.6
+R39   R38, chains ended near the scan edge                  stopped    stopped     -60.7 on the
+                                                                                   global routes
+R40   R37, chains ended near the scan edge                  105,008    15,708.9    +44.2, +6.3
+R41   R39, route stage floor at -80 ps                      105,002    not kept    +36.0, +7.8
+R42   R40 from the committed scripts                        105,008    15,708.9    +44.2, +6.3
 ====  ====================================================  =========  ==========  =================
 
 R36 built R30's layout cell for cell: at 0.55 the setup repair on the global routes met without its
@@ -173,13 +178,35 @@ out. Its builds up to the clock tree equal R37's, its setup repair on the global
 1,100 cells differently, and the global routes then read +0.8 ps. After detailed routing and the ECOs it
 ended with 104,941 cells and 15,763.9 um2, inside both goals, at +69.3 ps of setup and +7.6 ps of hold
 in the flow's timing. Against R30 it holds 5,491 slew and load buffers (1,453 fewer) and 3,496 hold
-cells (1,344 fewer, 895 of them from global route). Why the last gasp's moves cost R37 its slack once
-the nets are routed again is not shown: the runs show only that without them the routes keep it.
+cells (1,344 fewer, 895 of them from global route).
 
-``flow/south.mk`` now sets the density of 0.62 and leaves the last gasp out (``GRT_SKIP_LAST_GASP``,
-off for ``frx`` and ``frx-cr1``). R38 built the committed scripts twice with the same final DEF
-(SHA-256 ``c81fb0fe…``). The cell goal is met by 59 cells, a margin that any change of the flow or
-the netlist can take.
+R38's placement fails the floorplan and scan check, which CI runs on ``frx-south`` and which was not run
+on R38 before its sign-off (SO26, below)::
+
+    FAIL scan_chains: 16 chains of 141 to 1209 flops, 17357 of 17357 flops, 48 spare flops apart, scan_en tree of 951 nets, widest 47
+        chain 6's last flop stands 124.5 um from the east edge, 114.2 um behind its flop nearest the edge
+
+This is ``frx-cr1``'s fault at the same density (*Release 1.2.2*), and the same setting mends it: with
+``SCAN_END_NEAR_EDGE`` the stitch ends each chain on its strip's flop nearest the edge. R39 is R38 with
+that setting, and its global routes read -60.7 ps on 17 endpoints, the worst from
+``u_fec_correct.crc_data[0]``, clocked 366.1 ps late on the global routes' estimate, to
+``u_crc_post.out_remainder[16]``, clocked at 319.4 ps. So leaving out the last gasp had not mended
+R37's cause; it had moved the cells of one build past it. R40, the density and the chain ends without
+any other change, read -23.8 ps on its global routes, routed at +44.2 ps of setup and +6.3 ps of hold,
+and passed the floorplan and scan check on every item, with 105,008 cells and 15,708.9 um2. R41 took
+R39 through the route stage with its floor lowered to -80 ps and ended with 105,002 cells. The last gasp
+option and the lower floor are therefore not kept. R42 rebuilt R40's final DEF (SHA-256
+``9c4cfee4…``) from the committed scripts: ``flow/south.mk`` sets the density of 0.62 and
+``SCAN_END_NEAR_EDGE``.
+
+R42 meets the area goal by 121.1 um2 and misses the cell goal by 8 cells. Against ``frx``'s R30 on the
+same RTL it holds 539 cells more. Its layout adds 753 more (19,682 against 18,929): 631 more from setup
+repair in placement and after (6,117 against 5,486), 210 more slew and load buffers and 47 more clock
+tree cells, with 100 fewer hold cells; and it keeps 214 fewer synthesized cells. Where the extra setup
+repair sits was not broken down. The kinds of trial so
+far are the blockage of the strips beside the stacks (R21), denser placement (R22, R25, R26, R37, R40)
+and the setup repair's last gasp (R36, R38, R39, R41). The cell goal stays in ``signoff/pending`` with
+R42's figure.
 
 Router violations after the shift ECO
 -------------------------------------
