@@ -221,9 +221,9 @@ Its setup reads +70.7 ps and its hold +8.1 ps in func and +11.8 ps in shift at F
 ``signoff/pending`` stay open with new figures, 106,260 placed cells and 15,863.0 um2, against SO18's
 106,788 and 15,846.2 um2. The IR drop is 1.63% on VDD and 1.40% on VSS at 245.0 mW.
 
-R36 to R38 then tried the cell goal again on this netlist (*frx-south*, section Cells and area). R38,
-placed at a density of 0.62 with the last gasp of the setup repair on the global routes left out,
-ended with 104,941 placed cells and 15,763.9 um2, inside both goals. SO26, its sign-off with
-``--record``, passed every check but goals, which met all six goals and failed only on the two pending
-rows that had nothing left to excuse. The rows are removed, and SO26's figures replace SO21's in
-``runs/signoff.csv``.
+R36 to R42 then tried the cell goal again on this netlist (*frx-south*, section Cells and area). R38,
+placed at a density of 0.62 with the last gasp of the setup repair on the global routes left out, came
+inside both goals (104,941 cells), but its placement fails the floorplan and scan check on chain 6's
+end. R42, at the same density with each chain ended near the scan edge and the last gasp kept, ended
+with 105,008 placed cells and 15,708.9 um2: the area goal is met and the cell goal missed by 8 cells,
+which stays in ``signoff/pending``.
