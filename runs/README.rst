@@ -145,4 +145,5 @@ R39   global route     frx-south, R38, chains end near the edge  global route   
 R40   routed           frx-south, R37, chains end near the edge  routed, before ECOs  +44.2          0     -1.6          19 over full capacity  0             15,709 um2     frx-south
 R41   routed           frx-south, R39, route floor -80 ps        routed, before ECOs  +36.0          0     -1.1          19 over full capacity  0             not recorded   frx-south
 R42   routed           frx-south, R40 with committed scripts     routed, before ECOs  +44.2          0     -1.6          19 over full capacity  0             15,709 um2     frx-south
+SO28  sign-off         R42, frx-south, with --record             sign-off             +60.7          0     +7.5 (shift)  n/a                    0 judged      15,709 um2     frx-south
 ====  ===============  ========================================  ===================  =============  ====  ============  =====================  ============  =============  =======================================

@@ -204,11 +204,15 @@ passed``. In both, the record check compared 17 figures with ``runs/signoff.csv`
 met. The runs took 50 min (SO22) and 55 min (SO25) at ``-j 8``, each beside other work.
 
 CI21 of commit d315834 and CI22 of commit 6c43bb5 passed 14 steps each, with the placed timing step's
-planted fault among them, in 10 min 19 s and 14 min 50 s.
+planted fault among them, in 10 min 19 s and 14 min 50 s. CI24 of commit 8e90bb5 failed one of 14
+steps, ``south-check-floorplan``, on R38's settings (chain 6's end, *frx-south*), in 9 min 57 s; CI25
+of commit 133fd03, with the chain ends mended, passed all 14 in 15 min 43 s.
 
 Not run: ``make signoff`` with the release bars from a clean checkout of one commit, which declared
 every earlier release, and with it the peak memory and time of the three levels in one run. Release
-1.2.2 is therefore not declared yet.
+1.2.2 is therefore not declared yet. One such run, of commit af7127d, was stopped after 16 minutes in
+``frx-cr1``'s layout, because CI24 had found that commit's ``frx-south`` placement failing the floorplan
+and scan check (*frx-south*, R38).
 
 frx-south
 ~~~~~~~~~

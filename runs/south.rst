@@ -300,11 +300,35 @@ SO26 ran ``signoff run signoff/frx_south.toml -j 8 --record`` on R38 in 53 min a
 
 The goals check met all six goals, among them 104,941 placed cells against 105,000 and 15,763.9 um2
 against 15,830, and failed its two other items only because their rows in ``signoff/pending`` had
-nothing left to excuse (``nothing fails under the pending row ...: remove the row``). The rows are
-removed. Every other check passed, with +79.1 ps of setup, +8.6 ps of hold in func and +9.8 ps in shift
-at FF, 243.88 mW with 76.26 mW of standard cells, and 1.47% drop on VDD and 1.40% on VSS.
-``runs/signoff.csv`` holds SO26's figures.
+nothing left to excuse (``nothing fails under the pending row ...: remove the row``). Every other check
+passed, with +79.1 ps of setup, +8.6 ps of hold in func and +9.8 ps in shift at FF, 243.88 mW with
+76.26 mW of standard cells, and 1.47% drop on VDD and 1.40% on VSS. R38's placement then failed the
+floorplan and scan check (section Cells and area), so no later record rests on SO26.
 
 SO27 ran ``signoff run signoff/frx_south.toml -j 4 --only placement,power,bench,goals`` on R38 with the
 rows removed, the checks that the goals read, and ended ``SIGNOFF PARTIAL frx-south (not signed off):
 4 passed`` with ``goals 6 of 6 items passed``.
+
+SO28, ``signoff run signoff/frx_south.toml -j 8 --record`` on R42 with the cell goal's row back in
+``signoff/pending``, took 61 min beside the build of R42's own checks and a CI run, and ended::
+
+    SIGNOFF OPEN frx-south (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+Every check passed but goals, whose only miss is the pending one: 105,008 placed cells against 105,000.
+The area is 15,708.9 um2, setup +60.7 ps in func at SS, hold +12.7 ps in func and +7.5 ps in shift at
+FF, power 244.71 mW with 77.10 mW of standard cells, and the drop 1.47% on VDD and 1.40% on VSS.
+``runs/signoff.csv`` holds SO28's figures. The flow against sign-off on R42:
+
+==============  ===========  ===========  ===========  ===========  =========  =========
+Mode, corner    Setup, flow  Setup, SO28  Hold, flow   Hold, SO28   Setup gap  Hold gap
+==============  ===========  ===========  ===========  ===========  =========  =========
+func, SS        +44.2 ps     +60.7 ps     +30.9 ps     +31.3 ps     -16.5 ps   -0.4 ps
+func, FF        +263.2 ps    +286.9 ps    +13.7 ps     +12.7 ps     -23.7 ps   +1.0 ps
+shift, SS       +748.4 ps    +754.5 ps    +23.9 ps     +29.6 ps     -6.1 ps    -5.7 ps
+shift, FF       +876.3 ps    +878.8 ps    +14.9 ps     +7.5 ps      -2.5 ps    +7.4 ps
+==============  ===========  ===========  ===========  ===========  =========  =========
+
+Hold in shift at FF reads 7.4 ps better in the flow than in sign-off, whose worst path there runs from
+``g_lane[15].u_lane_write.skp_index[2]`` to ``u_deskew_read.record[15][2]``, a qualified crossing in
+func that shares ``scan_clk`` in shift. As on R38, the flow's figure is the shift ECO's aim, and the
+path it times there was not traced.
