@@ -206,7 +206,8 @@ met. The runs took 50 min (SO22) and 55 min (SO25) at ``-j 8``, each beside othe
 CI21 of commit d315834 and CI22 of commit 6c43bb5 passed 14 steps each, with the placed timing step's
 planted fault among them, in 10 min 19 s and 14 min 50 s. CI24 of commit 8e90bb5 failed one of 14
 steps, ``south-check-floorplan``, on R38's settings (chain 6's end, *frx-south*), in 9 min 57 s; CI25
-of commit 133fd03, with the chain ends mended, passed all 14 in 15 min 43 s.
+of commit 133fd03, with the chain ends mended, passed all 14 in 15 min 43 s, and CI26 of commit 5cc457d,
+with SO28's record, passed all 14 in 9 min 54 s.
 
 Not run: ``make signoff`` with the release bars from a clean checkout of one commit, which declared
 every earlier release, and with it the peak memory and time of the three levels in one run. Release
