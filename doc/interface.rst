@@ -108,14 +108,14 @@ free.
 
 A NAK can repeat. The same row is NAKed again when its replay arrives unreadable and after each
 timeout of NAK_TIMEOUT ``core_clk`` cycles. While the block drops flits, its go-back NAK for X is sent
-again after each timeout while row X mod 64 is free. A flit whose header is untrusted, because
-neither CRC of its even half passed, repeats a NAK too. While a row is RESERVED, the selective NAK of
-the oldest reserved row is sent again. With none reserved while dropping, the go-back NAK for X is
-sent again if row X mod 64 is free. Otherwise nothing is sent, and the read of row D then frees row X
-and sends the go-back NAK. A NAK that falls due again before it is sent is sent once. With
-NAK_TIMEOUT 0 the timer is off, so no NAK is repeated for want of an answer, and only an unreadable
-replay or an untrusted flit repeats one. You can then leave the retry to the replay timer of the
-transmit link layer.
+again after each timeout while row X mod 64 is free. A flit whose header is untrusted, because neither
+CRC of its even half passed, repeats a NAK too. While a row is RESERVED, the selective NAK of the
+oldest reserved row is sent again. With none reserved while dropping, the go-back NAK for X is sent
+again if row X mod 64 is free. Otherwise nothing is sent, and the read of row D then frees row X and
+sends the go-back NAK. A NAK that falls due again two or more cycles before it is on the port is sent
+once, and one that falls due again later is sent again. With NAK_TIMEOUT 0 the timer is off, so no NAK
+is repeated for want of an answer, and only an unreadable replay or an untrusted flit repeats one. You
+can then leave the retry to the replay timer of the transmit link layer.
 
 The transmitter must never send a flit 512 or more past the oldest flit not yet delivered, so keep
 at most 511 flits unacknowledged. Such a flit is discarded as an old duplicate with no NAK, and a
