@@ -82,6 +82,8 @@ export CTS_BALANCE_LEAD ?=
 export PORT_BUF_CELL ?= BUFx3_ASAP7_75t_L
 export SETUP_SLACK_MARGIN ?= 10
 export HOLD_SLACK_MARGIN ?= 10
+# Setup repair on the global routes sizes and rebuilds logic without adding buffers (1), or may buffer (0)
+export GRT_SETUP_NO_BUFFERS ?= 0
 # Pick the port budgets' reference register with the stage's wires in (1), or ahead of them as frx does (0)
 export PORT_REFERENCE_ON_WIRES ?= 0
 # Hold repair takes the delay cells, which give more delay for their area than buffers

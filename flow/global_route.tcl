@@ -14,7 +14,11 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/grt_congestion.rpt -ver
 # at SS and hold at both corners
 estimate_parasitics -global_routing
 repair_design -case_ports
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+set setup_options {}
+if {$::env(GRT_SETUP_NO_BUFFERS)} {
+  lappend setup_options -skip_buffering
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$setup_options
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)

@@ -36,6 +36,10 @@ export PORT_REFERENCE_ON_WIRES ?= 1
 # fewer slew buffers and hold cells (runs/, frx-south)
 export PLACE_DENSITY ?= 0.62
 
+# Global routes: sizing alone met the setup target there, and the buffering pass after it added about
+# 500 cells for 6 ps (runs/, frx-south)
+export GRT_SETUP_NO_BUFFERS ?= 1
+
 # Picture
 export IMAGE_DEF ?= build/south/flow/4_3_place.def
 export IMAGE_PNG ?= build/south/flow/frx_south_placed.png
