@@ -146,4 +146,13 @@ R40   routed           frx-south, R37, chains end near the edge  routed, before 
 R41   routed           frx-south, R39, route floor -80 ps        routed, before ECOs  +36.0          0     -1.1          19 over full capacity  0             not recorded   frx-south
 R42   routed           frx-south, R40 with committed scripts     routed, before ECOs  +44.2          0     -1.6          19 over full capacity  0             15,709 um2     frx-south
 SO28  sign-off         R42, frx-south, with --record             sign-off             +60.7          0     +7.5 (shift)  n/a                    0 judged      15,709 um2     frx-south
+R43   global route     frx-south, R42, slack given for area      global route         -34.1          n/a   not timed     not recorded           not run       not recorded   frx-south
+R44   routed           frx-south, R42, period price 0.5          routed, before ECOs  +26.5          0     -14.5         not recorded           not recorded  15,852 um2     frx-south
+R45   routed           frx-south, R42, default price stated      routed, before ECOs  +44.2          0     -1.6          not recorded           not recorded  15,709 um2     frx-south
+R46   routed           frx-south, R42, grt setup not buffered    routed, before ECOs  +64.6          0     -1.1          19 over full capacity  0             15,715 um2     frx-south
+R47   routed           frx-south, R42, price 0.5 at grt only     routed, before ECOs  +63.0          0     +3.3          19 over full capacity  0             15,712 um2     frx-south
+R48   routed           frx-south, R46 with committed scripts     routed, before ECOs  +64.6          0     -1.1          19 over full capacity  0             15,715 um2     frx-south
+SO29  sign-off         R48, frx-south, with --record             sign-off             +76.5          0     +10.0, shift  n/a                    0 judged      15,715 um2     frx-south
+R49   routed           b3ac308, clean clone, make signoff        routed, before ECOs  as R30/34/42   0     as R30/34/42  as R30, R34 and R42    0             as R30/34/42   Release 1.2.2
+R50   routed           frx, 4ffeb4d's scripts                    routed, before ECOs  +73.9          0     +5.6          0 over full capacity   0             15,645 um2     frx-south
 ====  ===============  ========================================  ===================  =============  ====  ============  =====================  ============  =============  =======================================

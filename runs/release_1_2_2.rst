@@ -206,8 +206,9 @@ met. The runs took 50 min (SO22) and 55 min (SO25) at ``-j 8``, each beside othe
 CI21 of commit d315834 and CI22 of commit 6c43bb5 passed 14 steps each, with the placed timing step's
 planted fault among them, in 10 min 19 s and 14 min 50 s. CI24 of commit 8e90bb5 failed one of 14
 steps, ``south-check-floorplan``, on R38's settings (chain 6's end, *frx-south*), in 9 min 57 s; CI25
-of commit 133fd03, with the chain ends mended, passed all 14 in 15 min 43 s, and CI26 of commit 5cc457d,
-with SO28's record, passed all 14 in 9 min 54 s.
+of commit 133fd03, with the chain ends mended, passed all 14 in 15 min 43 s, CI26 of commit 5cc457d,
+with SO28's record, passed all 14 in 9 min 54 s, CI27 of commit 3451abc in 8 min 5 s, and CI28 of
+commit 4ffeb4d, the setup repair without buffering on ``frx-south``'s global routes, in 11 min 48 s.
 
 Not run: ``make signoff`` with the release bars from a clean checkout of one commit, which declared
 every earlier release, and with it the peak memory and time of the three levels in one run. Release
@@ -230,5 +231,16 @@ R36 to R42 then tried the cell goal again on this netlist (*frx-south*, section 
 placed at a density of 0.62 with the last gasp of the setup repair on the global routes left out, came
 inside both goals (104,941 cells), but its placement fails the floorplan and scan check on chain 6's
 end. R42, at the same density with each chain ended near the scan edge and the last gasp kept, ended
-with 105,008 placed cells and 15,708.9 um2: the area goal is met and the cell goal missed by 8 cells,
-which stays in ``signoff/pending``.
+with 105,008 placed cells and 15,708.9 um2: the area goal was met and the cell goal missed by 8 cells
+(SO28).
+
+R43 to R48 then took the setup repair's pricing and its passes on the global routes (*frx-south*,
+section Setup repair on the global routes without buffering). With the buffering pass of that repair
+left out for ``frx-south`` alone, R48 ended with 104,454 placed cells and 15,714.5 um2, and SO29,
+``signoff run signoff/frx_south.toml -j 4 --record`` on R48, ended::
+
+    SIGNOFF PASS frx-south: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with setup +76.5 ps, hold +13.2 ps in func and +10.0 ps in shift at FF, 244.47 mW with 76.86 mW of
+standard cells, and 1.47% drop on VDD and 1.40% on VSS. ``signoff/pending`` is empty, and the NAK order
+fix reaches ``frx-south`` as a signed-off layout.

@@ -30,17 +30,17 @@ frx-cr1,synth_cells,87145
 frx-cr1,timed_endpoints,78420
 frx-cr1,wire_length_um,1.56e+06
 frx-south,bench_throughput_gbyte_per_s,128
-frx-south,cell_area_um2,15708.9
+frx-south,cell_area_um2,15714.5
 frx-south,core_area_um2,61399.3
 frx-south,die_area_um2,63579.1
 frx-south,excepted_endpoints,1114
 frx-south,exceptions,21
-frx-south,hold_slack_ns,0.007537
+frx-south,hold_slack_ns,0.010014
 frx-south,max_delays_ns,1
 frx-south,period_ns,1
-frx-south,power_mw,244.706
-frx-south,setup_slack_ns,0.060712
-frx-south,std_cell_power_mw,77.0996
+frx-south,power_mw,244.471
+frx-south,setup_slack_ns,0.076499
+frx-south,std_cell_power_mw,76.8594
 frx-south,synth_cells,87145
 frx-south,timed_endpoints,78432
-frx-south,wire_length_um,1.74104e+06
+frx-south,wire_length_um,1.72208e+06

@@ -205,8 +205,56 @@ repair in placement and after (6,117 against 5,486), 210 more slew and load buff
 tree cells, with 100 fewer hold cells; and it keeps 214 fewer synthesized cells. Where the extra setup
 repair sits was not broken down. The kinds of trial so
 far are the blockage of the strips beside the stacks (R21), denser placement (R22, R25, R26, R37, R40)
-and the setup repair's last gasp (R36, R38, R39, R41). The cell goal stays in ``signoff/pending`` with
-R42's figure.
+and the setup repair's last gasp (R36, R38, R39, R41). The cell goal stayed in ``signoff/pending`` with
+R42's figure until R48 (below).
+
+Setup repair on the global routes without buffering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R42's layout logs show where its setup repair spent cells. In placement, on ideal clocks, sizing left 16
+endpoints up to 27.2 ps short, and the buffering pass that closed them inserted 4,156 buffers and
+removed 806; the clock stage's repair then removed 2,185 buffers and inserted 1,972. On the global
+routes, sizing alone met the target, 22.2 ps above the 10 ps margin with no endpoint short, and the
+buffering pass after it still removed 1,055 buffers and inserted 1,553, for 6 ps more. The router's
+repair prices area against period and does not count cells, so a pass that keeps area level can add
+cells.
+
+Six builds at four threads in clones of the repository tried the repair's pricing and that last pass.
+R43 to R47 ran R42's scripts with one change each; the price settings were given to the router for the
+trial alone and are not committed.
+
+====  =========================================================  =========  ==========  =================
+Run   Change                                                     Cells      um2         Setup, hold ps
+====  =========================================================  =========  ==========  =================
+R43   R42, repair gives slack beyond its target for area          stopped    stopped     -34.1 on the
+                                                                                         global routes
+R44   R42, period priced at 0.5% of area per 1%, every stage     103,879    15,852.3    +26.5, +7.6
+R45   R42, period priced at the router's default, stated         105,008    15,708.9    +44.2, +6.3
+R46   R42, no buffering in the setup repair on global routes     104,454    15,714.5    +64.6, +6.7
+R47   R42, period priced at 0.5% per 1% on global routes only    104,511    15,711.7    +63.0, +6.1
+R48   R46 from the committed scripts                             104,454    15,714.5    +64.6, +6.7
+====  =========================================================  =========  ==========  =================
+
+Setup is the flow's before the ECOs and hold the routed ECO's result in mode func. R43's placement
+repair added 3 buffers, its clock stage inserted 4,596 and removed 1,672, and its global routes held
+104,209 cells, 594 more than R46's at that stage, at -34.1 ps; it was stopped there. R44 ended
+1,129 cells under R42 but 22.3 um2 over the area goal: without the buffering, sizing sped up short
+paths too, and hold repair added 5,433 hold cells against 3,302 (389.8 against 244.2 um2), 2,188 of them
+on the global routes. R45 ended with R42's cells, area and routed timing, so stating the default changes
+nothing. R46 and R47 leave R42's placement and clock stage as they were and change only the global
+routes' setup repair: sizing and rebuilt logic met its target in both, no buffer was inserted or
+removed, and hold repair there added 479 cells in each, against R42's 472. R46 ended with 554 cells
+fewer than R42 and 5.6 um2 more, inside both goals, with setup 20.4 ps better. R46's change,
+``repair_timing -skip_buffering``, is OpenROAD's own option, where R47's price is a setting that only
+the router has, so R46's is kept: ``GRT_SETUP_NO_BUFFERS`` in ``flow/south.mk`` (off in
+``flow/config.mk``).
+
+R48 rebuilt R46's final DEF (SHA-256 ``b7b7b602…``) from the committed scripts, and passed the
+floorplan and scan check and the project's own checks. By ``scripts/cell_breakdown.py`` its layout
+adds 5,085 cells of setup repair in placement and after (3,446 and 1,639), against R42's 6,117 and
+``frx``'s 5,486. R50, ``frx`` built from the same scripts in a clone, every stage but the scan stitch
+(taken from R49, the release run's build of commit b3ac308), ended with R49's and R30's final DEF
+(``6c53580e…``), so the setting leaves ``frx`` as it was.
 
 Router violations after the shift ECO
 -------------------------------------
@@ -317,7 +365,7 @@ SO28, ``signoff run signoff/frx_south.toml -j 8 --record`` on R42 with the cell 
 Every check passed but goals, whose only miss is the pending one: 105,008 placed cells against 105,000.
 The area is 15,708.9 um2, setup +60.7 ps in func at SS, hold +12.7 ps in func and +7.5 ps in shift at
 FF, power 244.71 mW with 77.10 mW of standard cells, and the drop 1.47% on VDD and 1.40% on VSS.
-``runs/signoff.csv`` holds SO28's figures. The flow against sign-off on R42:
+``runs/signoff.csv`` held SO28's figures until SO29. The flow against sign-off on R42:
 
 ==============  ===========  ===========  ===========  ===========  =========  =========
 Mode, corner    Setup, flow  Setup, SO28  Hold, flow   Hold, SO28   Setup gap  Hold gap
@@ -332,3 +380,27 @@ Hold in shift at FF reads 7.4 ps better in the flow than in sign-off, whose wors
 ``g_lane[15].u_lane_write.skp_index[2]`` to ``u_deskew_read.record[15][2]``, a qualified crossing in
 func that shares ``scan_clk`` in shift. As on R38, the flow's figure is the shift ECO's aim, and the
 path it times there was not traced.
+
+SO29, ``signoff run signoff/frx_south.toml -j 4 --record`` on R48 with ``signoff/pending`` empty, took
+1 h 11 min beside the release run's sign-offs of ``frx`` and ``frx-cr1`` (*Release 1.2.2*), with the
+machine's memory in use at most 42.9 GB of 47 (``free`` every 20 s), and ended::
+
+    SIGNOFF PASS frx-south: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its goals check met all six goals: 104,454 placed cells against 105,000, 15,714.5 um2 against 15,830,
+76.86 mW of standard cells and 244.47 mW in all. Setup reads +76.5 ps in func at SS, hold +13.2 ps in
+func and +10.0 ps in shift at FF, and the drop 1.47% on VDD and 1.40% on VSS. ``runs/signoff.csv``
+holds SO29's figures. The flow against sign-off on R48, each figure the worst of its mode and corner:
+
+==============  ===========  ===========  ===========  ===========  =========  =========
+Mode, corner    Setup, flow  Setup, SO29  Hold, flow   Hold, SO29   Setup gap  Hold gap
+==============  ===========  ===========  ===========  ===========  =========  =========
+func, SS        +64.6 ps     +76.5 ps     +30.3 ps     +32.4 ps     -11.9 ps   -2.1 ps
+func, FF        +269.4 ps    +292.8 ps    +15.0 ps     +13.2 ps     -23.4 ps   +1.8 ps
+shift, SS       +742.0 ps    +746.5 ps    +20.4 ps     +29.2 ps     -4.5 ps    -8.8 ps
+shift, FF       +872.8 ps    +874.5 ps    +15.0 ps     +10.0 ps     -1.7 ps    +5.0 ps
+==============  ===========  ===========  ===========  ===========  =========  =========
+
+The gap on hold in shift at FF is 5.0 ps, on the same kind of path as on R42: sign-off's worst runs from
+``g_lane[13].u_lane_write.skp_index[2]`` to ``u_deskew_read.record[13][2]``, and the flow's figure is
+again the shift ECO's aim. The path the flow times there was not traced.
