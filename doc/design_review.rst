@@ -201,10 +201,10 @@ the RAM orientations were worked through without a fault.
 ====  =====================================================  ========  ==================================================  ==========================================
 Row   Failing case                                           Severity  Fix                                                 Covered by
 ====  =====================================================  ========  ==================================================  ==========================================
-D1    Two sign-offs at once with a build beside them came    serious   One sign-off at a time. ``make signoff`` builds     ``make signoff``'s order; a whole run of
-      within 3 GB of the machine's memory, and SO13 was                frx-south's layout, views and own checks beside     the three levels from a clean checkout,
-      stopped twice by the kernel's memory limit.                      frx's sign-off, then signs off frx-cr1 and          with its peak memory, is still to run
-                                                                       frx-south one after the other.
+D1    Two sign-offs at once with a build beside them came    serious   One sign-off at a time. ``make signoff`` builds     ``make signoff``'s order; R49, the whole
+      within 3 GB of the machine's memory, and SO13 was                frx-south's layout, views and own checks beside     run of the three levels from a clean
+      stopped twice by the kernel's memory limit.                      frx's sign-off, then signs off frx-cr1 and          checkout (3 h 22 min, largest process
+                                                                       frx-south one after the other.                      18.6 GB); its total alone is not taken
 D2    A quarter turn of ``frx``'s pins puts lane 0 at the    minor     APB and scan are turned, the PIPE and ARB/MUX       the floorplan check's pin_order item on
       east end of the south edge, against the plan's                   pins are mirrored, with lane 0 at the west on       frx-south, seen to fail on the planted
       table.                                                           both long edges. A PHY with the other order uses    floorplan with lanes numbered from the

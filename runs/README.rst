@@ -154,5 +154,8 @@ R47   routed           frx-south, R42, price 0.5 at grt only     routed, before 
 R48   routed           frx-south, R46 with committed scripts     routed, before ECOs  +64.6          0     -1.1          19 over full capacity  0             15,715 um2     frx-south
 SO29  sign-off         R48, frx-south, with --record             sign-off             +76.5          0     +10.0, shift  n/a                    0 judged      15,715 um2     frx-south
 R49   routed           b3ac308, clean clone, make signoff        routed, before ECOs  as R30/34/42   0     as R30/34/42  as R30, R34 and R42    0             as R30/34/42   Release 1.2.2
+SO30  release          R49, frx, in make signoff                 sign-off             +85.9          0     +6.2          n/a                    0 judged      15,645 um2     Release 1.2.2
+SO31  release          R49, frx-cr1, in make signoff             sign-off             +64.2          0     +9.8          n/a                    0 judged      15,652 um2     Release 1.2.2
+SO32  release          R49, frx-south, goals failed              sign-off             +60.7          0     +7.5 (shift)  n/a                    0 judged      15,709 um2     Release 1.2.2
 R50   routed           frx, 4ffeb4d's scripts                    routed, before ECOs  +73.9          0     +5.6          0 over full capacity   0             15,645 um2     frx-south
 ====  ===============  ========================================  ===================  =============  ====  ============  =====================  ============  =============  =======================================

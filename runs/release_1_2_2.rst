@@ -210,11 +210,32 @@ of commit 133fd03, with the chain ends mended, passed all 14 in 15 min 43 s, CI2
 with SO28's record, passed all 14 in 9 min 54 s, CI27 of commit 3451abc in 8 min 5 s, and CI28 of
 commit 4ffeb4d, the setup repair without buffering on ``frx-south``'s global routes, in 11 min 48 s.
 
-Not run: ``make signoff`` with the release bars from a clean checkout of one commit, which declared
-every earlier release, and with it the peak memory and time of the three levels in one run. Release
-1.2.2 is therefore not declared yet. One such run, of commit af7127d, was stopped after 16 minutes in
-``frx-cr1``'s layout, because CI24 had found that commit's ``frx-south`` placement failing the floorplan
-and scan check (*frx-south*, R38).
+A first ``make signoff`` with the release bars from a clean checkout, of commit af7127d, was stopped
+after 16 minutes in ``frx-cr1``'s layout, because CI24 had found that commit's ``frx-south`` placement
+failing the floorplan and scan check (*frx-south*, R38). R49 is the same run on commit b3ac308, in a
+clean clone with the shared documents beside it::
+
+    /usr/bin/time -v make signoff THREADS=4 SIGNOFF='signoff run signoff/frx.toml -j 8 --release'
+
+It rebuilt every level from the RTL: the final DEFs of ``frx``, ``frx-cr1`` and ``frx-south`` have the
+SHA-256 digests of R30, R34 and R42 (``6c53580e…``, ``a680e98c…``, ``9c4cfee4…``). The project's own
+checks of every level passed, with their planted faults failing as they must. SO30 and SO31, its
+release runs of ``frx`` and ``frx-cr1``, ended::
+
+    SIGNOFF PASS frx: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS frx-cr1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+each with all six goals met and the record check passing 17 of 17 items. SO32, its release run of
+``frx-south`` on R42, ended::
+
+    SIGNOFF FAIL frx-south (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+on the cell goal alone (105,008 placed cells), which stood in ``signoff/pending`` at that commit and
+which the release bars do not excuse; ``make signoff`` therefore exited with status 2. Release 1.2.2,
+``frx`` and ``frx-cr1``, is commit b3ac308. The run took 3 h 22 min 11 s, and its largest process
+held 18.6 GB. The trials R43 to R48, SO29, SO33 and two CI runs went beside it, and the machine's memory in use, read by ``free``
+every 20 s, peaked at 42.9 GB of 47 while SO29 and SO31 ran together, so the peak of the release run
+alone was not taken.
 
 frx-south
 ~~~~~~~~~
