@@ -403,4 +403,12 @@ shift, FF       +872.8 ps    +874.5 ps    +15.0 ps     +10.0 ps     -1.7 ps    +
 
 The gap on hold in shift at FF is 5.0 ps, on the same kind of path as on R42: sign-off's worst runs from
 ``g_lane[13].u_lane_write.skp_index[2]`` to ``u_deskew_read.record[13][2]``, and the flow's figure is
-again the shift ECO's aim. The path the flow times there was not traced.
+again the shift ECO's aim. The flow's timing of that path (``report_checks -path_delay min -scene ff``
+in a session of mode shift on R48's database, as ``scripts/flow_timing.tcl`` loads it) reads +15.3 ps
+against sign-off's +10.0 ps. The launch clock arrives alike (186.9 against 186.7 ps), the data 1.7 ps
+later in the flow (256.3 against 254.6 ps), and the capture clock 3.6 ps earlier (230.5 against
+234.1 ps). Most of the capture side's gap lies on one branch of ``core_clk``'s tree,
+``clkbuf_2_0__f__021649_``, which the flow times at 38.3 ps and sign-off at 42.8 ps on its 26.4 fF
+load, and each of the four buffers below it reads 0.4 to 0.8 ps slower in sign-off. So sign-off's
+extraction finds more delay on that clock branch than the router's does, and the shift ECO, which aims
+at 15 ps in the flow's timing, leaves 10.0 ps in sign-off's.
