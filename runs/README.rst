@@ -158,4 +158,5 @@ SO30  release          R49, frx, in make signoff                 sign-off       
 SO31  release          R49, frx-cr1, in make signoff             sign-off             +64.2          0     +9.8          n/a                    0 judged      15,652 um2     Release 1.2.2
 SO32  release          R49, frx-south, goals failed              sign-off             +60.7          0     +7.5 (shift)  n/a                    0 judged      15,709 um2     Release 1.2.2
 R50   routed           frx, 4ffeb4d's scripts                    routed, before ECOs  +73.9          0     +5.6          0 over full capacity   0             15,645 um2     frx-south
+SO33  release          R48, frx-south, with --release            sign-off             +76.5          0     +10.0, shift  n/a                    0 judged      15,715 um2     frx-south
 ====  ===============  ========================================  ===================  =============  ====  ============  =====================  ============  =============  =======================================

@@ -264,4 +264,5 @@ left out for ``frx-south`` alone, R48 ended with 104,454 placed cells and 15,714
 
 with setup +76.5 ps, hold +13.2 ps in func and +10.0 ps in shift at FF, 244.47 mW with 76.86 mW of
 standard cells, and 1.47% drop on VDD and 1.40% on VSS. ``signoff/pending`` is empty, and the NAK order
-fix reaches ``frx-south`` as a signed-off layout.
+fix reaches ``frx-south`` as a signed-off layout. SO33, the release run on R48 with SO29's record, ended
+``SIGNOFF PASS frx-south: 30 passed``.

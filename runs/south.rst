@@ -412,3 +412,10 @@ later in the flow (256.3 against 254.6 ps), and the capture clock 3.6 ps earlier
 load, and each of the four buffers below it reads 0.4 to 0.8 ps slower in sign-off. So sign-off's
 extraction finds more delay on that clock branch than the router's does, and the shift ECO, which aims
 at 15 ps in the flow's timing, leaves 10.0 ps in sign-off's.
+
+SO33, ``signoff run signoff/frx_south.toml -j 4 --release`` on R48 with SO29's record committed (commit
+1856d5b), took 58 min, the first half beside R49's sign-off of ``frx-south``, and ended::
+
+    SIGNOFF PASS frx-south: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with all six goals met and the record check passing 17 of 17 items. Its figures equal SO29's.
