@@ -238,11 +238,11 @@ R48   R46 from the committed scripts                             104,454    15,7
 Setup is the flow's before the ECOs and hold the routed ECO's result in mode func. R43's placement
 repair added 3 buffers, its clock stage inserted 4,596 and removed 1,672, and its global routes held
 104,209 cells, 594 more than R46's at that stage, at -34.1 ps; it was stopped there. R44 ended
-1,129 cells under R42 but 22.3 um2 over the area goal: without the buffering, sizing sped up short
-paths too, and hold repair added 5,433 hold cells against 3,302 (389.8 against 244.2 um2), 2,188 of them
-on the global routes. R45 ended with R42's cells, area and routed timing, so stating the default changes
-nothing. R46 and R47 leave R42's placement and clock stage as they were and change only the global
-routes' setup repair: sizing and rebuilt logic met its target in both, no buffer was inserted or
+1,129 cells under R42 but 22.3 um2 over the area goal: its setup repairs sized cells where R42's had
+buffered, and hold repair then added 5,433 hold cells against 3,302 (389.8 against 244.2 um2), 2,188
+of them on the global routes; which paths the sizing made short was not traced. R45 ended with R42's cells, area and routed timing, so stating the default changes
+nothing. R46 and R47 start from R45's placement and clock stage and change only the global routes'
+setup repair: sizing and rebuilt logic met its target in both, no buffer was inserted or
 removed, and hold repair there added 479 cells in each, against R42's 472. R46 ended with 554 cells
 fewer than R42 and 5.6 um2 more, inside both goals, with setup 20.4 ps better. R46's change,
 ``repair_timing -skip_buffering``, is OpenROAD's own option, where R47's price is a setting that only
