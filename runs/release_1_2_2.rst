@@ -209,6 +209,8 @@ steps, ``south-check-floorplan``, on R38's settings (chain 6's end, *frx-south*)
 of commit 133fd03, with the chain ends mended, passed all 14 in 15 min 43 s, CI26 of commit 5cc457d,
 with SO28's record, passed all 14 in 9 min 54 s, CI27 of commit 3451abc in 8 min 5 s, and CI28 of
 commit 4ffeb4d, the setup repair without buffering on ``frx-south``'s global routes, in 11 min 48 s.
+CI29 of commit 1856d5b, with SO29's record, passed all 14 in 16 min 30 s, and CI30 of commit f89706b,
+with SO33's, in 12 min 28 s.
 
 A first ``make signoff`` with the release bars from a clean checkout, of commit af7127d, was stopped
 after 16 minutes in ``frx-cr1``'s layout, because CI24 had found that commit's ``frx-south`` placement
